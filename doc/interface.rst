@@ -1,0 +1,290 @@
+======================
+Sintra-LFNST interface
+======================
+
+The engine has one clock, one reset, a 72-bit candidate stream in, a 144-bit result stream out and
+the scan ports. Candidates and configuration packets share the candidate stream, and there is no
+other way to reach the engine's registers. This document gives what is visible at the ports. The
+arithmetic behind the results is in the Sintra-LFNST specification, section Arithmetic.
+
+Ports
+=====
+
+==========  ===  =====  ==========================================================
+port        dir  width  use
+==========  ===  =====  ==========================================================
+clk         in   1      clock, 1.0 GHz in operation, 100 MHz in scan shift
+rst_n       in   1      reset, active low, asynchronous to clk
+cand_data   in   72     candidate stream beat
+cand_valid  in   1      candidate stream valid
+cand_ready  out  1      candidate stream ready
+res_data    out  144    result stream beat
+res_valid   out  1      result stream valid
+res_ready   in   1      result stream ready
+scan_en     in   1      scan shift enable, 0 in operation
+scan_in     in   8      scan chain inputs
+scan_out    out  8      scan chain outputs
+==========  ===  =====  ==========================================================
+
+Transfers
+=========
+
+A beat is transferred on a rising edge of clk at which valid and ready are both 1. Every output is
+driven by a register, except that cand_ready and res_valid may pass through one AND gate with the
+registered reset. No path leads from an input port to an output port in the same cycle.
+
+cand_ready does not depend on cand_valid or cand_data. The engine takes only transferred beats,
+so the core may change cand_valid and cand_data freely while cand_ready is 0. cand_ready is 0 only
+for these reasons:
+
+- the engine is in reset, or the reset ended in the previous cycle,
+- a configuration packet waits for earlier candidates (state CFG_WAIT below),
+- the last coefficient beat of a candidate is near and the engine cannot start that candidate's
+  first forward pass within three cycles of the last beat's transfer,
+- no coefficient slot would be free for the next candidate.
+
+cand_ready is a register and the engine cannot see a beat before it is transferred, so each
+reason may take effect one beat early. One beat after a configuration header can be transferred
+before cand_ready falls, and it then waits in the port register until the packet's wait is over.
+
+In operation, apart from configuration, cand_ready falls only before a last coefficient beat. It
+holds that beat until the arrays are ready, which keeps the latency bound for every candidate.
+
+res_valid does not depend on res_ready. Once res_valid is 1, res_valid and res_data hold until the
+beat is transferred, and only a reset ends a beat without a transfer. res_data has no meaning while
+res_valid is 0. Beats of consecutive results may follow each other with no gap.
+
+Candidate stream
+================
+
+=======  =========
+bits     field
+=======  =========
+71:70    beat type
+69:64    tag
+63:0     payload
+=======  =========
+
+====  ========================  ========================================
+type  beat                      payload
+====  ========================  ========================================
+0     candidate header          H0 when bit 63 is 1, H1 when it is 0
+1     coefficients              four 16-bit coefficients
+2     configuration header      target, start address, count
+3     configuration data        four entries, or half a kernel word
+====  ========================  ========================================
+
+A candidate is H0, H1 and then 12 coefficient beats, or 4 for a short candidate. The tag of H0 is
+the candidate's tag and comes back in its result. Tags of all other beats are ignored, and the
+engine never compares tags.
+
+=======  =====================================================
+H0 bits  field
+=======  =====================================================
+47:0     C_off, unsigned, cost of LFNST off
+54:48    qP, 0 to 75 (76 to 127 are computed as defined)
+58:55    t, signed (-1 to 7 used)
+60:59    transform set
+61       rectangle flag r
+62       short flag (4xN block, N = 16, four coefficient beats)
+63       1, first-header marker
+=======  =====================================================
+
+=======  =====================================================
+H1 bits  field
+=======  =====================================================
+39:0     E_zero, unsigned
+57:40    lambda, unsigned, 6 fractional bits
+61:58    lambda shift k
+62       eight-output flag
+63       0
+=======  =====================================================
+
+Coefficient beat b carries x_(4b+m) in payload bits 16m+15:16m, m = 0..3, as signed 16-bit values.
+
+Configuration
+=============
+
+A configuration packet is one header beat and then ``count`` data beats. Header bits not listed
+are sent as 0 and ignored.
+
+===========  ==================================================
+header bits  field
+===========  ==================================================
+1:0          target
+17:8         start address (each target uses its low bits)
+31:20        count of data beats, 0 to 4095
+===========  ==================================================
+
+======  ================  ==============  =============================================================
+target  store             start bits      data beat k
+======  ================  ==============  =============================================================
+0       kernel store      16:8, mod 512   word start + k div 2. An even k carries word bits 63:0 and an
+                                          odd k bits 127:64, and the word is written with its odd beat.
+1       rate table        15:8, mod 256   entries start + 4k + m, m = 0..3, from payload bits 16m+11:16m
+2       rounding offsets  11:8, mod 16    offsets start + 4k + m, m = 0..3, from payload bits 16m+8:16m
+3       reserved                          taken and dropped
+======  ================  ==============  =============================================================
+
+Addresses wrap within each store. A kernel packet with an odd count leaves its last half word
+unwritten. Bits of a rate or offset field above the entry width are ignored.
+
+These stores are the engine's only registers. None of them is reset, so the core loads all of them
+after power-up. A candidate that uses an entry never written gives an undefined result.
+
+================  ==========================  ============================================
+store             size                        address
+================  ==========================  ============================================
+kernel store      512 words of 128 bits       bit 8 selects store B (kernel 2) over A
+                                              (kernel 1). Long kernel of set s, column j at
+                                              s * 64 + j. Short kernel at s * 64 + 48 + j.
+                                              Byte i (bits 8i+7:8i) is K[i][j].
+rate table        256 entries of 12 bits      16 * position + class, class = min(abs(l), 15),
+                                              in 1/16 bit
+rounding offsets  16 entries of 9 bits        position i holds f_i
+================  ==========================  ============================================
+
+A configuration header waits in state CFG_WAIT, with cand_ready at 0, until every candidate handed
+over before it has finished its inverse passes. Those candidates use the old contents, and every
+candidate whose H0 follows the packet uses the new ones. The wait does not depend on res_ready,
+because every handed-over candidate already holds a result slot.
+
+Parser
+======
+
+The parser has five states. IDLE is also the state after reset. A candidate is handed over to the
+engine when its last coefficient beat is transferred. Abandoning a candidate means that it gives
+no result and its coefficient slot is used by the next H0. Ending a packet keeps the writes it has
+made.
+
+=========  ======================  ==================  ====================  ======================  =========================
+state      H0                      H1                  coefficients          config header           config data
+=========  ======================  ==================  ====================  ======================  =========================
+IDLE       take a slot, HDR1       drop                drop                  CFG_WAIT                drop
+HDR1       abandon, restart, HDR1  COEF                abandon, drop, IDLE   abandon, CFG_WAIT       abandon, drop, IDLE
+COEF       abandon, restart, HDR1  abandon, drop,      store, last one       abandon, CFG_WAIT       abandon, drop, IDLE
+                                   IDLE                hands over, IDLE
+CFG_WAIT   held                    held                held                  held                    held
+CFG_DATA   end packet, take a      end packet, drop,   end packet, drop,     end packet, CFG_WAIT    write, IDLE after count
+           slot, HDR1              IDLE                IDLE                                          beats
+=========  ======================  ==================  ====================  ======================  =========================
+
+CFG_WAIT moves to CFG_DATA when the earlier candidates have finished, or to IDLE if the count is 0.
+A beat held in CFG_WAIT is handled in the state that follows. Beats that IDLE drops are how the
+parser finds the start of a packet after a reset or an error.
+
+Result stream
+=============
+
+Every handed-over candidate gives exactly eight beats, and results leave in hand-over order.
+
+====  ========================  ==================================
+beat  payload value m (bits      content
+      16m+15:16m, m = 0..7)
+====  ========================  ==================================
+0     l_m                       levels 0 to 7
+1     l_(8+m)                   levels 8 to 15
+2..7  z_(8(b-2)+m)              reconstruction 0 to 47
+====  ========================  ==================================
+
+All values are signed 16-bit. Levels lie in -32767 to 32767. For index 0 the payload bits 127:0
+are 0 in all eight beats. For a short candidate the payload of beats 4 to 7 is 0 (z_16 to z_47).
+With the eight-output flag the payload of beat 1 is 0.
+
+=======  ==========  =============  ===============
+bits     beat 0      beat 1         beat b, 2 to 7
+=======  ==========  =============  ===============
+130:128  0           1              b
+136:131  cost 5:0    cost 11:6      cost 6b+5:6b
+142:137  tag         0000, index    0
+143      0           0              0
+=======  ==========  =============  ===============
+
+The cost is the chosen index's cost, C_off for index 0, and the index is 0 (off), 1 or 2.
+
+Timing at the ports
+===================
+
+================================  ==============  ===============
+figure                            eight lanes     four lanes
+================================  ==============  ===============
+pass, long / short candidate      96 / 32         192 / 64
+interval, long candidates         192             384
+interval, short candidates        64              128
+latency bound                     320             608
+================================  ==============  ===============
+
+The interval is the mean number of cycles between accepted candidates of a sustained stream of
+candidates of one length, with res_ready high and the core sending every beat as soon as cand_ready allows.
+Latency runs from the edge that transfers a candidate's last coefficient beat to the edge that
+transfers its first result beat, with res_ready high. It holds for every candidate, long or short.
+
+Where requests meet
+===================
+
+=============================  =============================================  =====================================================
+resource                       requests                                       outcome
+=============================  =============================================  =====================================================
+configuration stores           a configuration packet and candidates          the packet waits in CFG_WAIT until they have finished
+                               handed over before it                          their inverse passes, and later candidates see the
+                                                                              new contents
+candidate being received       a configuration header arrives in HDR1 or      the candidate is abandoned and gives no result
+                               COEF
+kernel store                   inverse pass of one candidate and forward      forward reads take even cycles and inverse reads odd
+                               pass of the next on one macro                  ones, so they never meet and nothing shows at the
+                                                                              ports
+kernel store                   configuration write and pass reads             writes happen only while no handed-over candidate has
+                                                                              reads left, so they never meet
+result buffer                  core write and formatter read in one cycle     the write wins and the read retries the next cycle.
+                                                                              The beat may come later, inside the latency bound.
+result buffer                  write and read of one slot                     never at once. A slot is read only after its
+                                                                              decision and written again only after its last beat
+                                                                              is transferred.
+coefficient buffer             parser write and core read in one cycle        the order is free. The two never touch one word at
+                                                                              once, because a slot is written before its hand-over
+                                                                              and written again only after its last read.
+forward and inverse arrays     passes of two candidates                       one pass at a time on each array, in hand-over order.
+                                                                              A short candidate behind a long one waits for a
+                                                                              dequantized-value bank. Results stay in order.
+result slots                   eight results unread while res_ready is low    the next candidate's last coefficient beat is held
+                                                                              until the oldest result's last beat is
+                                                                              transferred. Earlier beats and configuration
+                                                                              packets are still taken.
+coefficient slots and          an H0 while all eight slots are held           cand_ready is 0 until a slot is freed. Slots are
+descriptors                                                                   held only by the candidate being
+                                                                              received and by candidates in their passes, a few
+                                                                              at most, so this does not happen in operation. The
+                                                                              engine keeps one descriptor per slot, so
+                                                                              descriptors never run out first.
+result stream                  res_ready low                                  the beat holds on the port, and the engine goes on
+                                                                              until the result slots are used up. Nothing is lost.
+=============================  =============================================  =====================================================
+
+Reset
+=====
+
+rst_n is asynchronous. It passes a two-flop synchronizer, so the engine enters reset two or three
+rising edges of clk after rst_n falls. From then on cand_ready and res_valid are 0. Beats
+transferred before that are traffic in flight, which the reset drops. After rst_n rises, the first
+beat can be transferred no earlier than the fourth rising edge, and it is parsed from IDLE like any
+other. The clock must run while rst_n is low, and rst_n must stay low for at least four cycles.
+
+==========================  ===============================================================
+state when reset lands      outcome
+==========================  ===============================================================
+IDLE                        nothing is lost
+HDR1 or COEF                the candidate being received is dropped, and the core sends it
+                            again from H0
+CFG_WAIT                    the packet is dropped before any write
+CFG_DATA                    writes already made stay and the rest of the packet is lost, so
+                            the core sends the whole packet again
+candidates handed over      dropped without results, whether in passes or waiting for the
+                            result stream
+result in mid-transfer      the remaining beats are dropped and the next result starts at
+                            beat 0, so the core discards a result with fewer than 8 beats
+kernel store, rate table,   kept
+rounding offsets
+==========================  ===============================================================
+
+The engine has one clock domain, so these are all the effects of a reset. What the core does
+when it resets the engine alone is in the Sintra-LFNST integration notes, section Reset.

@@ -1,0 +1,390 @@
+==========================
+Sintra-LFNST specification
+==========================
+
+The engine picks the LFNST index for each intra-mode candidate of our VVC encoder core. For every
+candidate it runs both trained kernels of the candidate's transform set through the forward kernel,
+scalar quantization, dequantization and the transposed inverse kernel. It prices each kernel as
+distortion plus lambda times rate and returns the cheapest of LFNST off, kernel 1 and kernel 2,
+together with that kernel's levels and reconstruction. There is one engine in each of the eight
+encoder cores.
+
+The engine is hardened as one flat ASAP7 block, ``lfnst``, at 1.0 GHz at SS (0.63 V, 100 C). We
+plan about 50,000 placed standard cells and six SRAM macros. What the core sees at the ports is
+specified in the Sintra-LFNST interface document, and what the core must provide is in the
+Sintra-LFNST integration notes.
+
+Arithmetic
+==========
+
+All values are two's complement integers and ``>>`` is an arithmetic shift (floor). ``clip16``
+clamps to [-32768, 32767]. N is 48 for a long candidate (16x48 kernels) and 16 for a short one
+(4xN blocks, 16x16 kernels). K is the 16 x N kernel with signed 8-bit entries K[i][j], where
+i = 0..15 is the output row and j = 0..N-1 the input. The inputs x_j are signed 16-bit primary
+coefficients. The model and the RTL follow these definitions bit for bit::
+
+   y_i = clip16((sum_j K[i][j] * x_j + 64) >> 7)                            i = 0..15
+   l_i = sign(y_i) * min(32767, (|y_i| * QS_r[q] + (f_i << (s + 5 - r))) >> (14 + s - r))
+   v_i = l_i * IQS_r[q],  e = s - 6 - r
+   d_i = clip16(v_i << e)                                                   e >= 0
+   d_i = clip16((v_i + (1 << (-e - 1))) >> -e)                              e < 0
+   z_j = clip16((sum_i K[i][j] * d_i + 64) >> 7)                            j = 0..N-1
+   D   = sum_j (x_j - z_j)^2 + E_zero
+   R   = sum_i T[i][min(|l_i|, 15)]
+   C   = D + (((lambda * R) << k) >> 10)
+
+The widths follow from the operand ranges. Every intermediate is computed exactly, and only the
+clips and the level clamp limit a result.
+
+============  ==============================================================
+value         range
+============  ==============================================================
+y sum         at most 3 * 2^26 + 64 in magnitude, a 29-bit accumulator
+level sum     below 2^34 before the shift (a * QS below 2^30, offset below 2^33)
+v             23 bits signed, up to 36 bits after ``<< e`` and before the clip
+z sum         at most 2^26 + 64 in magnitude, a 28-bit accumulator
+D             below 48 * 2^32 + 2^40, so below 2^41
+R             at most 16 * 4095, below 2^16
+C             below 2^41 + 2^39, so below 2^42, sent in 48 bits
+============  ==============================================================
+
+The quantizer parameters come from the candidate's header. qP is the quantization parameter with
+the bit-depth offset (0 to 75) and t is the signed transform shift of the block (-1 to 7), which
+the core computes from block size and bit depth. From them we take q = qP mod 6, per = qP div 6
+and s = per + t, so s runs from -1 to 19. The level magnitude is clamped to 32767, and sign(0) is
+0. f_i is a 9-bit rounding offset per position from configuration (171 gives the usual intra
+third).
+
+========  =====  =====  =====  =====  =====  =====
+q         0      1      2      3      4      5
+========  =====  =====  =====  =====  =====  =====
+QS_0      26214  23302  20560  18396  16384  14564
+QS_1      18396  16384  14564  13107  11651  10280
+IQS_0     40     45     51     57     64     72
+IQS_1     57     64     72     80     90     102
+========  =====  =====  =====  =====  =====  =====
+
+Blocks whose log2 area is odd set the rectangle flag (r = 1) and use the second pair of scales,
+as the scaling process for transform coefficients in ITU-T H.266 does. The dequantizer then
+shifts one bit further right. The quantizer shifts one bit less, and its rounding offset moves
+with it, so that the round trip keeps unit gain. QS_1[q] * IQS_1[q] is about 2^20, like the square
+pair, and 2^20 / 2^(13 + s) * 2^(s - 7) = 1. As a check, r = 1, qP = 24, t = 2, f = 171 and
+y = 10000 give s = 6, level 351 and d = 10004.
+
+For 4x4 and 8x8 blocks VVC keeps only eight LFNST outputs. The eight-output flag forces l_8..l_15
+and d_8..d_15 to zero and drops their terms from R. E_zero is the energy of the primary
+coefficients that LFNST zeroes outside the 48 or 16 received ones. The engine never sees those
+coefficients, so the core sends their energy (unsigned, 40 bits) in the header.
+
+T is the rate table, 16 positions by 16 level classes of unsigned 12-bit entries in 1/16 bit.
+lambda is unsigned 18-bit with 6 fractional bits, and k is the 4-bit lambda shift. The shift is
+applied before the ``>> 10`` that removes the fractional bits of lambda and R, so the effective
+lambda is lambda * 2^k / 64, at most about 1.3 * 10^8. lambda, D, E_zero and C_off are all in
+coefficient-domain units. The integration notes say how the core chooses k.
+
+The decision compares C_0 = C_off (unsigned 48-bit, from the header) with C_1 and C_2 of kernels 1
+and 2. We start with index 0, move to 1 if C_1 < C_0, then to 2 if C_2 is below the cost held, so
+ties go to the lower index. The result carries the chosen index and its cost.
+
+Units
+=====
+
+LANES sizes both arrays and the quantizer. It is 8 by default, and 4 is the other legal value,
+since each lane owns P = 16/LANES rows of the kernel.
+
+================  =========================  ================================================
+unit              modules                    contents
+================  =========================  ================================================
+packet parser     lfnst_parser               port registers, beat decode, coefficient-buffer
+                                             writes, descriptor queue, configuration writes
+forward array     lfnst_fwd_array,           LANES multiply-accumulate lanes, each with P
+                  lfnst_fwd_lane             carry-save accumulators in two banks
+quantizer         lfnst_quant                LANES quantize and dequantize units, rounding
+                                             offsets, rate table, two dequantized-value banks
+inverse array     lfnst_inv_array,           LANES multipliers into an adder tree and one
+                  lfnst_dist                 accumulator, then the squared-error accumulator
+rate and cost     lfnst_cost                 rate sum, lambda product and shift, cost add,
+                                             three-way compare
+output formatter  lfnst_formatter            decision queue, result-buffer reads, beat
+                                             packing, output registers
+sequencer         lfnst_sequencer            pass scheduling, kernel-store slots, result-slot
+                                             credits
+memory wrappers   lfnst_kernel_store,        the six macros, with registered read data
+                  lfnst_coef_buffer,
+                  lfnst_result_buffer
+cell wrappers     lfnst_clock_gate,          ICG cell, reset synchronizer
+                  lfnst_reset_sync
+================  =========================  ================================================
+
+lfnst_core groups the arrays, quantizer, cost unit, sequencer and kernel store. The parser hands
+it one descriptor per candidate after the last coefficient beat, and it hands the formatter one
+decision per candidate, in the same order.
+
+Pass schedule
+=============
+
+A matrix pass is one kernel applied to one candidate. It takes N * P cycles, which is 96 cycles
+for a long candidate and 32 for a short one at eight lanes (192 and 64 at four lanes).
+
+The forward array runs input-major. For each input j it reads kernel word j (column j, 16 bytes)
+once and holds it for P cycles with x_j broadcast to every lane. Lane l adds K[r * LANES + l][j] *
+x_j into accumulator r on cycle r of the word. The inverse array reads the same word j and keeps
+the 16 dequantized values stationary. Lane l multiplies K[r * LANES + l][j] by d[r * LANES + l],
+and the adder tree and one accumulator give z_j every P cycles.
+
+Kernel 1 of every set is in kernel store A and kernel 2 in store B. A candidate runs forward
+kernel 1, forward kernel 2, inverse kernel 1 and inverse kernel 2, so the forward pass of kernel
+2 and the inverse pass of kernel 1 read different macros. The inverse pass of candidate c and the
+forward pass of candidate c+1 still meet on one macro. We therefore give forward reads the even
+cycles and inverse reads the odd ones, counted from reset. Every pass reads one word each P cycles
+and P is even, so a pass keeps the parity of its start.
+
+The delay Q from the end of a forward pass to the start of its inverse pass is 9 cycles at eight
+lanes and 11 at four. It covers the final carry-propagate add, rounding and clip, quantization
+and dequantization into a bank. The two extra cycles at four lanes are the longer drain of 16
+values through four quantizer units. Both values are odd and every pass length is even, so an
+inverse pass that follows its forward pass by Q lands on odd cycles with no arbitration.
+
+The passes follow these rules.
+
+- A pass that is ready follows the one before without a bubble. Its first read comes P cycles
+  after the last read of the one before, the forward array switches accumulator banks, and the
+  carry-propagate add of the finished pass runs while the next pass accumulates.
+- A forward pass starts on an even cycle when the forward array is free, when a dequantized-value
+  bank will be free at the time its values are written and, for a candidate's first pass, when a
+  result slot is free.
+- An inverse pass starts on an odd cycle, at the later of the end of its forward pass plus Q and
+  the end of the inverse pass before it.
+- The parser accepts the last coefficient beat of a candidate only when its first forward pass can
+  start within three cycles of that transfer. Earlier beats fill the coefficient buffer as long
+  as a slot is free.
+
+The last rule holds the latency bound for every candidate, not only for one that finds the engine
+idle. With a queue in front of the arrays, a candidate whose last beat arrived early would wait
+for a whole candidate time, so the bound has to be enforced at acceptance.
+
+Timing figures
+--------------
+
+The table counts edges from the one that transfers the last coefficient beat (edge 0) for a long
+candidate at eight lanes, in steady state. Cycle n ends at edge n. The even and odd read cycles are
+counted from reset, so the first read comes at cycle 2 or 3 depending on that parity.
+
+=================================================================  ==========  ======
+event                                                              cycle       length
+=================================================================  ==========  ======
+descriptor to the core                                             1
+first kernel-store read of forward kernel 1, at the latest         3
+forward kernel 1, then forward kernel 2                            3 to 195    192
+inverse kernel 1                                                   108 to 204  96
+inverse kernel 2                                                   204 to 300  96
+tree, rounding, distortion, rate, cost and compare, to decision    313         13
+formatter, including one read lost to a result-buffer write        318         5
+=================================================================  ==========  ======
+
+The first result beat is therefore transferred at edge 318 at the latest with res_ready high, two
+cycles inside the bound of 3 * 96 + 32 = 320. At four lanes the start, the passes and Q take 3 +
+384 + 11 + 192 = 590 cycles, and the same tail of 18 cycles meets the bound of 608 with nothing to
+spare. We treat eight lanes as the design point.
+
+Each array is busy 2 * N * P cycles per candidate, so long candidates are accepted every 1,536 /
+LANES cycles. That is 192 cycles at eight lanes, or 5.2 M candidates/s at 1.0 GHz, and 384 cycles
+(2.6 M/s) at four. Short candidates take 512 / LANES cycles each. When a short candidate follows
+a long one, its second forward pass finds one dequantized-value bank holding its own kernel 1
+values and the other still in use by the long candidate's last inverse pass. It waits for that
+bank, which costs the forward array up to one short pass. A long candidate's passes never wait
+once its first pass has started.
+
+Stage plan
+==========
+
+Every multiply, quantize and cost stage is designed for 630 to 860 ps from clock to D at SS after
+placement, which is 560 to 790 ps of logic behind the flop's own delay. The upper end follows from
+the period.
+
+==============================================================  ==========
+item at SS                                                      ps
+==============================================================  ==========
+period                                                          1000
+setup uncertainty                                               -30
+SDFHx1 setup time                                               about -25
+allowance for clock skew and the clock-path share of 5% OCV     -40
+left for the data path after the 5% late derate                 905
+clock to D before derate (905 / 1.05)                           862
+SDFHx1 clock to Q                                               about -70
+logic per stage                                                 about 790
+==============================================================  ==========
+
+The lower end is the stage-balance target. A routed stage under 600 ps fails it, so we aim 30 ps
+above that after placement to leave room for repair. Stages are balanced by moving carry-save
+adder levels across the register rather than by merging whole steps, because the latency budget
+above has no room for extra stages.
+
+The accumulators loop on themselves every cycle. They stay in carry-save form through a pass, with
+one carry-propagate add at its end, so the loop is one compressor level deep. The quantizer,
+dequantizer and the cost chain sit between passes on the latency path and get no spare stages.
+At eight lanes they must fit Q = 9 and the 13-cycle tail of the timing figures. Stage registers in
+these pipelines are named ``<name>_s<n>_q`` so that the stage-balance script can group them.
+
+The x_j broadcast register and the kernel word bytes feed every lane, so their fanout is far above
+24. They stay single registers in the RTL, and the flow clones them from placed timing by location
+and keeps the clones in scan and equivalence.
+
+Memories
+========
+
+==================  ==================  =====  ============  =====================================
+store               macro               count  size (um)     contents
+==================  ==================  =====  ============  =====================================
+kernel store        fakeram_256x128     2      16.72 x 84.0  A holds kernel 1 and B kernel 2 of the
+                                                             four sets, 4 x (48 + 16) = 256 words
+coefficient buffer  fakeregfile_128x64  2      8.36 x 33.6   identical copies, 8 slots of 16 words
+result buffer       fakeram7_128x64     2      16.72 x 21.6  A holds bits 63:0 and B bits 127:64 of
+                                                             each beat, 8 slots of 2 kernels x 8
+                                                             beats
+==================  ==================  =====  ============  =====================================
+
+A kernel word holds one column, byte i being K[i][j]. The long kernel of set s uses words s * 64
++ j (j = 0..47) and the short kernel words s * 64 + 48 + j (j = 0..15). Coefficient slot u uses
+words u * 16 + b for beat b (0..11, or 0..3 for a short candidate). Result slot u uses words u *
+16 + k * 8 + b for kernel k (0 for kernel 1, 1 for kernel 2) and result beat b.
+
+==================  ===================================  ======================================
+store               written                              read
+==================  ===================================  ======================================
+kernel store        by configuration packets, only       by forward passes on even cycles and
+                    while no handed-over candidate has   inverse passes on odd cycles, one word
+                    reads left                           each P cycles
+coefficient buffer  both copies at every coefficient     A by the forward array, B by the
+                    beat, before the hand-over           distortion accumulator, after it
+result buffer       by the core, levels after            by the formatter, the chosen kernel's
+                    quantization and reconstructions as  eight words after the decision, losing
+                    z_j arrives, at most one word a      to a write in the same cycle and
+                    cycle, never stalled                 retrying the next
+==================  ===================================  ======================================
+
+A candidate holds a coefficient slot from its first header beat to its last coefficient read, and
+a result slot from its first forward pass to the transfer of its last result beat. At full rate
+about three coefficient slots are in use (one receiving, one in forward passes, one in inverse
+passes), and the start rule keeps the number small in every case, so the eight slots do not run
+out. The result slots are what a stalled result stream uses up, and the start rule then holds the
+next candidate's last beat.
+
+The kit's macro views are typical only, so every figure that rests on them is an estimate. Every
+wrapper registers the macro output next to the macro, so read data is valid two cycles after the
+address cycle. The macro inputs need about 50 ps of hold, which the flow repairs near the macro
+pins. The kit's simulation models do not serve, because the fakeram model ORs each write into the
+old contents, the fakeregfile_128x64 model is single-port and does not match its LEF, and
+fakeram7_128x64 ships an empty stub. We keep our own behavioural models with the macros' module
+and pin names for simulation only.
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle with the long edge south. It is sized so that the standard cells
+after the scan swap, with taps, plus the macros fill 54% of the core, which sits 2.16 um (eight
+rows) inside the die. The cell figures below are our first estimate. The floorplan script
+recomputes the outline from the first synthesis, counting flops and taps itself.
+
+=======================================================================  =======
+item                                                                     um2
+=======================================================================  =======
+synthesized standard cells (estimate)                                    7,900
+scan swap, about 10,000 flops at +0.073 um2 (SDFHx1 against DFFHQNx1)    730
+tap cells                                                                130
+macros, 2 x (1,404.5 + 280.9 + 361.2)                                    4,093
+total                                                                    12,853
+core at 54% (12,853 / 0.54)                                              23,800
+=======================================================================  =======
+
+A core of 23,800 um2 with a 2.16 um margin in a 3:2 die gives a die of about 194 x 130 um and a
+core of about 190 x 125 um. The cells then fill about 44% of the area left beside the macros,
+which is the average that local density is judged against.
+
+========================  =============================================  ===========  ==========
+macro                     place                                          orientation  pins face
+========================  =============================================  ===========  ==========
+kernel store A            north edge, west of the channel                MY           east
+kernel store B            north edge, east of the channel                R0           west
+coefficient buffers A, B  stacked on the west edge, just above the band  MY           east
+result buffers A, B       stacked on the east edge, just above the band  R0           west
+========================  =============================================  ===========  ==========
+
+Every macro has its pins on one edge on M4, so only R0 and MY keep them facing the logic that uses
+them. The kernel macros stand in the middle of the north edge with a channel of 18 um between
+them, into which both sets of pins face. The channel holds the kernel word registers, the
+lane-select muxes and the macro hold buffers. Each word leaves the channel at its south end
+through one register stage per array. The small macros are stacked 4.32 um apart, starting 40 um
+above the bottom of the core.
+
+Rows stop 2.16 um from every macro. A band 6 um deep in front of each macro's pins is held at 50%
+placement density, which leaves room for the hold buffers that the macro inputs need, and the rest
+of the kernel channel is held at 55%.
+
+The forward array fills the west half beside kernel store A and the inverse array the east half
+beside B. The kernel macros are 84 um tall, which leaves a south band of about 40 um under them
+across the whole width. The band holds the port registers, parser, descriptor queue and formatter.
+The coefficient buffers face east into the parser and forward array, and the result buffers west
+into the formatter. The quantizer lanes and the rate table sit in the lower parts of the two array
+halves next to the channel, and the cost logic beside the result buffers. Local placement density
+stays under 60%.
+
+All 220 data pins are on the south edge on M5, on the M5 tracks. The 74 candidate-stream pins
+spread over 4% to 46% of the die width (about 1.1 um apart) and the 146 result-stream pins over
+52% to 96% (about 0.59 um apart, twelve M5 tracks). The order is given in the integration notes.
+The 19 clock, reset and scan pins are on the north edge, with rst_n and clk next to the middle
+above the channel and the scan pins toward the corners.
+
+The power grid keeps the kit's M1 and M2 rails and M5 and M6 straps, and adds M7 straps that are
+the block's supply pins. Every macro is joined from its M4 pins to the M5 straps. Signals route on
+M2 to M7. The static drop limit is 2% per rail, with 3 mW for each kernel macro and 2 mW for each
+other macro (14 mW of macros in all).
+
+Clocking, reset and test
+========================
+
+There is one clock, ``clk``, with no divided or generated clocks. Its tree is rooted at the north
+pin and runs down the channel.
+
+``rst_n`` is asynchronous and active low. It enters lfnst_reset_sync, two plain flops without
+reset pins, whose registered output ``reset`` (active high) is the synchronous reset of all
+control state. rst_n reaches only the first of those flops, and the constraints bound that path by
+a maximum delay of 500 ps with no hold check, because its timing against clk is arbitrary. No flop
+in the block has an asynchronous reset, and datapath registers have no reset. cand_ready and
+res_valid are gated low while ``reset`` is high, so no transfer is taken on the edge where reset
+lands. The kernel store, rate table and rounding offsets are not reset. The interface document,
+section Reset, gives the behaviour at the ports.
+
+Clock gates are ICGx1 cells behind lfnst_clock_gate, with scan_en on the test enable. There is one
+per rate-table row (enabled by that row's write), per forward accumulator bank, per
+dequantized-value bank and one for the formatter output registers. A gate whose registers have a
+reset value is enabled while ``reset`` is high, so that reset reaches them.
+
+=====  ======  =======  ==========================
+mode   period  scan_en  use
+=====  ======  =======  ==========================
+func   1.0 ns  0        operation and scan capture
+shift  10 ns   1        scan shift at 100 MHz
+=====  ======  =======  ==========================
+
+Setup is signed off at SS and hold at SS and FF, with 30 ps setup and 8 ps hold uncertainty and 5%
+OCV. The flow's own constraints leave scan_en free, so that hold repair sees the shift paths and
+the gated registers are timed. Only the sign-off modes hold scan_en by case analysis.
+
+Every flop is in one of eight chains, about 1,250 flops each, so one load takes about 12.5 us at
+100 MHz. The chains are stitched by location after global placement and balanced in length. Cloned
+registers are included, and no chain ends on the first flop of the reset synchronizer. scan_out is
+tied low in the RTL and driven by the chains after insertion.
+
+The Vt plan is LVT for flops, clock buffers and most logic. SLVT is used only where timing repair
+needs it, at most 35% of cells.
+
+Verification
+============
+
+The reference model implements the arithmetic above and the parser outcomes of the interface
+document, and generates the test cases. The self-checking testbench compares every result beat
+with the model. It has runs for a sustained workload, result back-pressure, configuration between
+candidates, reset in each state, stray beats and arithmetic extremes. The workload run prints the
+mean interval between accepted candidates, the worst latency over all its candidates and the lane
+count.
