@@ -1,0 +1,171 @@
+// Rate lookup, lambda product, cost and the three-way decision.
+module lfnst_cost #(
+  parameter LANES = 8,
+  parameter GROUP_BITS = (LANES == 8) ? 1 : 2
+) (
+  input                        clk,
+  input                        reset,
+
+  // rate of one kernel
+  input  [LANES/2*4-1:0]       level_class,
+  input                        rate_valid,
+  input                        rate_first,
+  input  [GROUP_BITS:0]        rate_block,       // block of LANES/2 rows
+  input                        eight,
+  input  [3071:0]              rate_table,
+  input                        product_load,
+  input  [17:0]                lambda,
+  input                        term_load,
+  input  [3:0]                 lambda_shift,
+  output [38:0]                rate_term,
+
+  // cost and decision
+  input                        final_valid,
+  input                        final_second,     // kernel 2 of the candidate
+  input  [42:0]                dist_sum,
+  input  [42:0]                dist_carry,
+  input  [47:0]                cost_off,
+  output                       decision_valid,
+  output [1:0]                 decision_index,
+  output [47:0]                decision_cost
+);
+
+  localparam GROUPS = 16 / LANES;
+
+  // STAGE 1: RATE LOOKUP AND SUM
+  localparam UNITS = LANES / 2;
+  localparam BLOCKS = 2 * GROUPS;
+
+  wire [UNITS*16-1:0] rates;
+
+  genvar unit;
+  genvar block;
+  genvar column;
+
+  generate
+    for (unit = 0; unit < UNITS; unit = unit + 1) begin : units
+      wire [11:0] candidates [0:16*BLOCKS-1];
+
+      for (block = 0; block < BLOCKS; block = block + 1) begin : rows
+        for (column = 0; column < 16; column = column + 1) begin : entries
+          assign candidates[block*16 + column] = rate_table[((block*UNITS + unit)*16 + column)*12 +: 12];
+        end
+      end
+
+      wire [11:0] entry = candidates[{rate_block, level_class[unit*4 +: 4]}];
+      wire        dropped = eight & rate_block[GROUP_BITS];
+      assign rates[unit*16 +: 16] = dropped ? 16'd0 : {4'd0, entry};
+    end
+  endgenerate
+
+  reg [15:0] rate_sum_s1_q;
+  reg [15:0] rate_carry_s1_q;
+
+  wire [15:0] rate_feedback_sum = rate_first ? 16'd0 : rate_sum_s1_q;
+  wire [15:0] rate_feedback_carry = rate_first ? 16'd0 : rate_carry_s1_q;
+  wire [15:0] rate_next_sum;
+  wire [15:0] rate_next_carry;
+
+  lfnst_csa_tree #(
+    .WIDTH(16),
+    .COUNT(UNITS + 2)
+  ) rate_tree (
+    .operands({rate_feedback_carry, rate_feedback_sum, rates}),
+    .reduced({rate_next_carry, rate_next_sum})
+  );
+
+  always @(posedge clk) begin
+    if (rate_valid) begin
+      rate_sum_s1_q <= rate_next_sum;
+      rate_carry_s1_q <= rate_next_carry;
+    end
+  end
+
+  // STAGE 2: LAMBDA PRODUCT
+  reg [33:0] product_sum_s2_q;
+  reg [33:0] product_carry_s2_q;
+
+  wire [15:0]      rate = rate_sum_s1_q + rate_carry_s1_q;
+  wire [10*34-1:0] product_rows;
+  wire [33:0]      product_sum;
+  wire [33:0]      product_carry;
+
+  lfnst_booth #(
+    .MULTIPLIER_WIDTH(18),
+    .MULTIPLICAND_WIDTH(19),
+    .WIDTH(34)
+  ) product_booth (
+    .multiplier({2'b00, rate}),
+    .multiplicand({1'b0, lambda}),
+    .negate(1'b0),
+    .rows(product_rows)
+  );
+
+  lfnst_csa_tree #(
+    .WIDTH(34),
+    .COUNT(10)
+  ) product_tree (
+    .operands(product_rows),
+    .reduced({product_carry, product_sum})
+  );
+
+  always @(posedge clk) begin
+    if (product_load) begin
+      product_sum_s2_q <= product_sum;
+      product_carry_s2_q <= product_carry;
+    end
+  end
+
+  // STAGE 3: RATE TERM
+  reg [38:0] rate_term_s3_q;
+
+  wire [33:0] product = product_sum_s2_q + product_carry_s2_q;
+  wire [48:0] shifted = {15'd0, product} << lambda_shift;
+
+  always @(posedge clk) begin
+    if (term_load)
+      rate_term_s3_q <= shifted[48:10];
+  end
+
+  assign rate_term = rate_term_s3_q;
+
+  // STAGE 4: COST AND COMPARE
+  // The compare runs on the carry-save distortion in parallel with the cost sum:
+  // C < B is the sign of sum + carry + ~B + 1 over 43 bits, as C < 2^41 and B < 2^42 there.
+  reg        decision_valid_q;
+  reg [47:0] best_cost_s4_q;
+  reg [1:0]  best_index_s4_q;
+  reg [47:0] decision_cost_s4_q;
+  reg [1:0]  decision_index_s4_q;
+
+  wire [47:0] bound = final_second ? best_cost_s4_q : cost_off;
+  wire [42:0] total = dist_sum + dist_carry;
+  wire [42:0] bound_inverted = ~bound[42:0];
+  wire [42:0] compare_sum = dist_sum ^ dist_carry ^ bound_inverted;
+  wire [42:0] compare_majority = (dist_sum & dist_carry) | (dist_sum & bound_inverted) | (dist_carry & bound_inverted);
+  wire [42:0] compare_total = compare_sum + {compare_majority[41:0], 1'b1};
+  wire        lower = (bound[47:42] != 6'd0) | compare_total[42];
+
+  always @(posedge clk) begin
+    if (final_valid & ~final_second) begin
+      best_cost_s4_q <= lower ? {5'd0, total} : cost_off;
+      best_index_s4_q <= lower ? 2'd1 : 2'd0;
+    end
+    if (final_valid & final_second) begin
+      decision_cost_s4_q <= lower ? {5'd0, total} : best_cost_s4_q;
+      decision_index_s4_q <= lower ? 2'd2 : best_index_s4_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      decision_valid_q <= 1'b0;
+    else
+      decision_valid_q <= final_valid & final_second;
+  end
+
+  assign decision_valid = decision_valid_q;
+  assign decision_index = decision_index_s4_q;
+  assign decision_cost = decision_cost_s4_q;
+
+endmodule

@@ -1,0 +1,123 @@
+// Inverse array: stationary dequantized values, LANES products per cycle into one accumulator.
+module lfnst_inv_array #(
+  parameter LANES = 8,
+  parameter GROUP_BITS = (LANES == 8) ? 1 : 2
+) (
+  input                        clk,
+  input                        scan_en,
+  input  [127:0]               kernel_word,
+  input  [GROUP_BITS-1:0]      select_group,     // kernel bytes taken into the array register
+  input  [64/LANES-1:0]        dequant_enable,   // one register group per bank and block of LANES/2 rows
+  input  [LANES/2*17-1:0]      dequant_value,
+  input                        tree_bank,
+  input  [GROUP_BITS-1:0]      tree_group,
+  input                        acc_first,        // stage 1 holds the first row group of an output
+  output [27:0]                acc_sum,
+  output [27:0]                acc_carry
+);
+
+  localparam GROUPS = 16 / LANES;
+  localparam WIDTH = 28;
+
+  // CHANNEL REGISTER
+  reg [LANES*8-1:0] kernel_q;
+
+  always @(posedge clk) begin
+    kernel_q <= kernel_word[select_group*LANES*8 +: LANES*8];
+  end
+
+  // DEQUANTIZED-VALUE BANKS
+  localparam BLOCKS = 2 * GROUPS;
+
+  wire [LANES/2*17-1:0] dequant_block [0:2*BLOCKS-1];
+
+  genvar entry;
+  genvar lane;
+
+  generate
+    for (entry = 0; entry < 2 * BLOCKS; entry = entry + 1) begin : banks
+      wire gated_clk;
+      reg [LANES/2*17-1:0] value_q;
+
+      lfnst_clock_gate gate (
+        .clk(clk),
+        .enable(dequant_enable[entry]),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      always @(posedge gated_clk) begin
+        value_q <= dequant_value;
+      end
+
+      assign dequant_block[entry] = value_q;
+    end
+  endgenerate
+
+  // PRODUCT ROWS
+  wire [LANES*17-1:0] stationary = {dequant_block[{tree_bank, tree_group, 1'b1}], dequant_block[{tree_bank, tree_group, 1'b0}]};
+  wire [LANES*5*WIDTH-1:0] product_rows;
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
+      wire [16:0] value = stationary[lane*17 +: 17];
+
+      lfnst_booth #(
+        .MULTIPLIER_WIDTH(8),
+        .MULTIPLICAND_WIDTH(17),
+        .WIDTH(WIDTH)
+      ) booth (
+        .multiplier(kernel_q[lane*8 +: 8]),
+        .multiplicand({1'b0, value[15:0]}),
+        .negate(value[16]),
+        .rows(product_rows[lane*5*WIDTH +: 5*WIDTH])
+      );
+    end
+  endgenerate
+
+  // TREE
+  // The products are reduced to four rows here; the accumulator adds the last levels.
+  reg [4*WIDTH-1:0] tree_rows_s1_q;
+
+  wire [4*WIDTH-1:0] tree_rows;
+
+  lfnst_csa_tree #(
+    .WIDTH(WIDTH),
+    .COUNT(LANES*5),
+    .ROWS(4)
+  ) tree (
+    .operands(product_rows),
+    .reduced(tree_rows)
+  );
+
+  always @(posedge clk) begin
+    tree_rows_s1_q <= tree_rows;
+  end
+
+  // ACCUMULATOR
+  // An output starts from the rounding offset 64 with its first row group.
+  reg [WIDTH-1:0] acc_sum_s2_q;
+  reg [WIDTH-1:0] acc_carry_s2_q;
+
+  wire [WIDTH-1:0] feedback_sum = acc_first ? 28'd64 : acc_sum_s2_q;
+  wire [WIDTH-1:0] feedback_carry = acc_first ? 28'd0 : acc_carry_s2_q;
+  wire [WIDTH-1:0] next_sum;
+  wire [WIDTH-1:0] next_carry;
+
+  lfnst_csa_tree #(
+    .WIDTH(WIDTH),
+    .COUNT(6)
+  ) accumulator (
+    .operands({feedback_carry, feedback_sum, tree_rows_s1_q}),
+    .reduced({next_carry, next_sum})
+  );
+
+  always @(posedge clk) begin
+    acc_sum_s2_q <= next_sum;
+    acc_carry_s2_q <= next_carry;
+  end
+
+  assign acc_sum = acc_sum_s2_q;
+  assign acc_carry = acc_carry_s2_q;
+
+endmodule

@@ -1,0 +1,250 @@
+// Quantizer and dequantizer: rounding in every lane, then LANES/2 units of U rows per cycle.
+module lfnst_quant #(
+  parameter LANES = 8,
+  parameter GROUP_BITS = (LANES == 8) ? 1 : 2
+) (
+  input                        clk,
+  input                        scan_en,
+  input  [LANES*29-1:0]        acc_sum,
+  input  [LANES*29-1:0]        acc_carry,
+  input  [16/LANES-1:0]        hold_enable,      // row group taken from the accumulators
+  input  [GROUP_BITS:0]        block,            // block of LANES/2 rows entering stage 2
+  input                        eight,            // rows 8 to 15 give zero
+  input  [14:0]                scale,            // QS
+  input  [5:0]                 scale_shift,      // 5 + s - r, so that l = ((a QS >> shift) + f) >> 9
+  input  [6:0]                 dequant_scale,    // IQS
+  input  [3:0]                 dequant_shift,    // left by min(e, 10), or right by -e
+  input                        dequant_down,     // e < 0
+  input  [7:0]                 round_positive,   // 2^(-e-1) when e < 0
+  input  [7:0]                 round_negative,   // 2^(-e-1) - 1 when e < 0
+  input  [143:0]               offsets,
+  output [LANES/2*17-1:0]      dequant_value,    // sign and magnitude, from stage 6
+  output [127:0]               level_word,       // eight levels of one result beat
+  output [LANES/2*4-1:0]       level_class
+);
+
+  localparam GROUPS = 16 / LANES;
+  localparam UNITS = LANES / 2;
+  localparam BLOCKS = 2 * GROUPS;
+
+  genvar lane;
+  genvar group;
+  genvar unit;
+  genvar index;
+
+  // STAGE 1: ROUND AND CLIP, ONE ROW PER LANE
+  // The rounded values of a pass are held per row until the units take them.
+  wire [15:0] held [0:15];
+
+  generate
+    for (group = 0; group < GROUPS; group = group + 1) begin : groups
+      wire gated_clk;
+
+      lfnst_clock_gate gate (
+        .clk(clk),
+        .enable(hold_enable[group]),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
+        reg [15:0] hold_s1_q;
+
+        wire [28:0] total = acc_sum[lane*29 +: 29] + acc_carry[lane*29 +: 29];
+        wire        over_positive = ~total[28] & (total[27:22] != 6'b000000);
+        wire        over_negative = total[28] & (total[27:22] != 6'b111111);
+
+        always @(posedge gated_clk) begin
+          hold_s1_q <= over_positive ? 16'h7fff : (over_negative ? 16'h8000 : total[22:7]);
+        end
+
+        assign held[group*LANES + lane] = hold_s1_q;
+      end
+    end
+  endgenerate
+
+  // UNITS
+  wire [UNITS*16-1:0] level;
+
+  generate
+    for (unit = 0; unit < UNITS; unit = unit + 1) begin : units
+
+      // Rows of this unit, one per block
+      wire [15:0] unit_rows [0:BLOCKS-1];
+      wire [8:0]  unit_offsets [0:BLOCKS-1];
+
+      for (index = 0; index < BLOCKS; index = index + 1) begin : rows
+        assign unit_rows[index] = held[index*UNITS + unit];
+        assign unit_offsets[index] = offsets[(index*UNITS + unit)*9 +: 9];
+      end
+
+      // STAGE 2: SCALE PRODUCT
+      // |y| QS is formed as (y ^ sign) QS + QS for negative y.
+      reg [29:0] product_sum_s2_q;
+      reg [29:0] product_carry_s2_q;
+      reg        negative_s2_q;
+      reg        zero_s2_q;
+      reg [8:0]  offset_s2_q;
+
+      wire [15:0] value = unit_rows[block];
+      wire        negative = value[15];
+      wire [14:0] magnitude = value[14:0] ^ {15{negative}};
+      wire [29:0] correction = negative ? {15'd0, scale} : 30'd0;
+      wire [9*30-1:0] scale_rows;
+      wire [29:0] scale_sum;
+      wire [29:0] scale_carry;
+
+      lfnst_booth #(
+        .MULTIPLIER_WIDTH(16),
+        .MULTIPLICAND_WIDTH(16),
+        .WIDTH(30)
+      ) scale_booth (
+        .multiplier({1'b0, scale}),
+        .multiplicand({1'b0, magnitude}),
+        .negate(1'b0),
+        .rows(scale_rows)
+      );
+
+      lfnst_csa_tree #(
+        .WIDTH(30),
+        .COUNT(10)
+      ) scale_tree (
+        .operands({correction, scale_rows}),
+        .reduced({scale_carry, scale_sum})
+      );
+
+      always @(posedge clk) begin
+        product_sum_s2_q <= scale_sum;
+        product_carry_s2_q <= scale_carry;
+        negative_s2_q <= negative;
+        zero_s2_q <= eight & block[GROUP_BITS];
+        offset_s2_q <= unit_offsets[block];
+      end
+
+      // STAGE 3: PRODUCT AND SHIFT
+      reg [29:0] scaled_s3_q;
+      reg        negative_s3_q;
+      reg        zero_s3_q;
+      reg [8:0]  offset_s3_q;
+
+      wire [29:0] product = product_sum_s2_q + product_carry_s2_q;
+
+      always @(posedge clk) begin
+        scaled_s3_q <= product >> scale_shift;
+        negative_s3_q <= negative_s2_q;
+        zero_s3_q <= zero_s2_q;
+        offset_s3_q <= offset_s2_q;
+      end
+
+      // STAGE 4: OFFSET, LIMIT AND DEQUANTIZATION ROWS
+      // The offset carry into bit 9 enters the dequantization product as one more row,
+      // so the level increment stays off the product path.
+      reg [3*23-1:0] dequant_rows_s4_q;
+      reg [14:0]     level_s4_q;
+      reg            negative_s4_q;
+
+      wire [9:0]  offset_total = {1'b0, scaled_s3_q[8:0]} + {1'b0, offset_s3_q};
+      wire        offset_carry = offset_total[9];
+      wire [20:0] level_base = scaled_s3_q[29:9];
+      wire        limit = (level_base[20:15] != 6'd0) | ((level_base[14:0] == 15'h7fff) & offset_carry);
+      wire [14:0] multiplier = zero_s3_q ? 15'd0 : (limit ? 15'h7fff : level_base[14:0]);
+      wire        increment = ~zero_s3_q & ~limit & offset_carry;
+      wire [14:0] level_value = multiplier + {14'd0, increment};
+
+      wire [5*23-1:0] dequant_rows;
+      wire [3*23-1:0] dequant_reduced;
+      wire [22:0]     increment_row = increment ? {16'd0, dequant_scale} : 23'd0;
+      wire [22:0]     round_row = {15'd0, negative_s3_q ? round_negative : round_positive};
+
+      lfnst_booth #(
+        .MULTIPLIER_WIDTH(8),
+        .MULTIPLICAND_WIDTH(16),
+        .WIDTH(23)
+      ) dequant_booth (
+        .multiplier({1'b0, dequant_scale}),
+        .multiplicand({1'b0, multiplier}),
+        .negate(1'b0),
+        .rows(dequant_rows)
+      );
+
+      lfnst_csa_tree #(
+        .WIDTH(23),
+        .COUNT(7),
+        .ROWS(3)
+      ) dequant_tree (
+        .operands({round_row, increment_row, dequant_rows}),
+        .reduced(dequant_reduced)
+      );
+
+      always @(posedge clk) begin
+        dequant_rows_s4_q <= dequant_reduced;
+        level_s4_q <= level_value;
+        negative_s4_q <= negative_s3_q;
+      end
+
+      // STAGE 5: DEQUANTIZATION PRODUCT AND SHIFT
+      reg [32:0] dequant_s5_q;
+      reg [14:0] level_s5_q;
+      reg        negative_s5_q;
+
+      wire [22:0] dequant_sum;
+      wire [22:0] dequant_carry;
+
+      lfnst_csa_tree #(
+        .WIDTH(23),
+        .COUNT(3)
+      ) dequant_final (
+        .operands(dequant_rows_s4_q),
+        .reduced({dequant_carry, dequant_sum})
+      );
+
+      wire [22:0] dequant_total = dequant_sum + dequant_carry;
+      wire [32:0] dequant_scaled = dequant_down ? {10'd0, dequant_total >> dequant_shift} : {10'd0, dequant_total} << dequant_shift;
+
+      always @(posedge clk) begin
+        dequant_s5_q <= dequant_scaled;
+        level_s5_q <= level_s4_q;
+        negative_s5_q <= negative_s4_q;
+      end
+
+      // STAGE 6: SATURATION AND SIGNED LEVEL
+      reg [15:0] level_s6_q;
+      reg [3:0]  class_s6_q;
+
+      wire dequant_high = dequant_s5_q[32:16] != 17'd0;
+      wire saturate_positive = dequant_high | dequant_s5_q[15];
+      wire saturate_negative = dequant_high | (dequant_s5_q[15] & (dequant_s5_q[14:0] != 15'd0));
+      wire saturate = negative_s5_q ? saturate_negative : saturate_positive;
+      wire [15:0] limited = saturate ? (negative_s5_q ? 16'h8000 : 16'h7fff) : dequant_s5_q[15:0];
+
+      assign dequant_value[unit*17 +: 17] = {negative_s5_q, limited};
+
+      always @(posedge clk) begin
+        level_s6_q <= negative_s5_q ? -{1'b0, level_s5_q} : {1'b0, level_s5_q};
+        class_s6_q <= (level_s5_q > 15'd15) ? 4'd15 : level_s5_q[3:0];
+      end
+
+      assign level[unit*16 +: 16] = level_s6_q;
+      assign level_class[unit*4 +: 4] = class_s6_q;
+    end
+  endgenerate
+
+  // LEVEL WORD
+  // A result beat spans GROUPS blocks, so the earlier ones are held.
+  reg [(GROUPS-1)*UNITS*16-1:0] level_hold_q;
+
+  generate
+    if (GROUPS == 2) begin : pair
+      always @(posedge clk) begin
+        level_hold_q <= level;
+      end
+    end else begin : chain
+      always @(posedge clk) begin
+        level_hold_q <= {level, level_hold_q[(GROUPS-1)*UNITS*16-1:UNITS*16]};
+      end
+    end
+  endgenerate
+
+  assign level_word = {level, level_hold_q};
+
+endmodule
