@@ -1,0 +1,85 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR = build/flow
+STAMPS = $(FLOW_DIR)/stamps
+THREADS = 8
+OPENROAD = openroad -no_init -threads $(THREADS) -exit
+
+# The platform overwrites DONT_USE_CELLS from a design's config.mk, so the
+# list is given on make's command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_DIR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+
+RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SDC = flow/lfnst_flow.sdc flow/lfnst_environment.sdc flow/lfnst_ports_func.sdc
+COMMON = flow/setup.tcl flow/checks.tcl flow/netlist.tcl flow/macros.tcl
+
+# STAGE KEYS
+# A stage reruns when the hash of its own inputs and of the stage before it
+# changes. Dates are not used, since a fresh checkout lays every file anew.
+key = $(shell (echo '$(2)'; cat $(1)) | sha1sum | cut -c1-16)
+KEY_synth := $(call key,design.json $(RTL) flow/config.mk $(SDC),$(DONT_USE))
+KEY_floorplan := $(call key,flow/floorplan.tcl flow/pin_order.txt $(COMMON),$(KEY_synth))
+KEY_grid := $(call key,flow/grid.tcl $(COMMON),$(KEY_floorplan))
+KEY_scan := $(call key,flow/scan.tcl $(COMMON),$(KEY_grid))
+KEY_place := $(call key,flow/place.tcl $(COMMON) $(SDC),$(KEY_scan))
+KEY_clone := $(call key,flow/clone.tcl $(COMMON) $(SDC),$(KEY_place))
+KEY_stitch := $(call key,flow/stitch.tcl $(COMMON) $(SDC),$(KEY_clone))
+KEY_detail := $(call key,flow/detail.tcl $(COMMON) $(SDC),$(KEY_stitch))
+
+STAGES = floorplan grid scan place clone stitch detail
+stamp = $(STAMPS)/$(1).$(KEY_$(1))
+
+.PHONY: synth $(STAGES) ci-flow early check-floorplan image clean-flow
+
+synth: $(call stamp,synth)
+$(foreach stage,$(STAGES),$(eval $(stage): $(call stamp,$(stage))))
+
+# SYNTHESIS
+$(call stamp,synth):
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	mkdir -p $(STAMPS)
+	rm -f $(STAMPS)/synth.*
+	touch $@
+
+# OWN STAGES
+# Each stage reads the database of the stage before it and writes its own.
+define own_stage
+$(call stamp,$(1)): | $(call stamp,$(2))
+	mkdir -p $(FLOW_DIR)/logs
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
+	rm -f $(STAMPS)/$(1).*
+	touch $$@
+endef
+$(eval $(call own_stage,floorplan,synth))
+$(eval $(call own_stage,grid,floorplan))
+$(eval $(call own_stage,scan,grid))
+$(eval $(call own_stage,place,scan))
+$(eval $(call own_stage,clone,place))
+$(eval $(call own_stage,stitch,clone))
+$(eval $(call own_stage,detail,stitch))
+
+# CHECKS
+# CI runs the flow through global placement. The stages stop on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an unconnected supply.
+ci-flow: place
+
+EARLY_ODB = $(FLOW_DIR)/place.odb
+early: place
+	signoff run signoff/lfnst.toml --early $(EARLY_ODB)
+
+CHECKED_ODB = $(FLOW_DIR)/detail.odb
+check-floorplan: detail
+	mkdir -p $(FLOW_DIR)/logs
+	CHECKED_ODB=$(CHECKED_ODB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
+
+image: detail
+	klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/detail.def -rd image=$(FLOW_DIR)/detail.png
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,68 @@
+# BACKEND STAGES
+# Included at the end of the root Makefile, whose stage keys, stamps and
+# own_stage rule these follow.
+BACKEND = flow/backend.tcl flow/checks.tcl
+KEY_cts := $(call key,flow/cts.tcl $(BACKEND) $(SDC),$(KEY_detail))
+KEY_route := $(call key,flow/route.tcl $(BACKEND) $(SDC),$(KEY_cts))
+KEY_droute := $(call key,flow/droute.tcl $(BACKEND),$(KEY_route))
+KEY_finish := $(call key,flow/finish.tcl $(BACKEND) $(SDC),$(KEY_droute))
+KEY_gds := $(call key,flow/backend.mk,$(KEY_finish))
+KEY_views := $(call key,flow/backend.mk flow/views.tcl flow/liberty.tcl flow/lfnst_views.sdc flow/lfnst_func.sdc $(BACKEND) $(SDC),$(KEY_finish))
+
+.PHONY: cts route droute final gds views
+
+cts: $(call stamp,cts)
+route: $(call stamp,route)
+droute: $(call stamp,droute)
+final: $(call stamp,finish)
+gds: $(call stamp,gds)
+views: $(call stamp,views)
+
+$(eval $(call own_stage,cts,detail))
+$(eval $(call own_stage,route,cts))
+$(eval $(call own_stage,droute,route))
+$(eval $(call own_stage,finish,droute))
+
+# GDS
+# KLayout reads the LEFs by paths relative to the DEF's folder, so the
+# technology file is made for build/flow. The SRAMs have no layout and stay
+# empty cells.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(call stamp,gds): | $(call stamp,finish)
+	mkdir -p $(FLOW_DIR)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt \
+	  --lef-files $(STREAM_LEFS) \
+	  --reference-dir $(FLOW_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	  -rd design_name=lfnst \
+	  -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files='$(STREAM_GDS)' \
+	  -rd seal_file= \
+	  -rd layer_map= \
+	  -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	  -rd out_file=$(FLOW_DIR)/final.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log
+	rm -f $(STAMPS)/gds.*
+	touch $@
+
+# HAND-OFF VIEWS
+# Each Liberty corner is written in a session of its own.
+VIEWS_DIR = build/views
+
+$(call stamp,views): | $(call stamp,finish)
+	mkdir -p $(FLOW_DIR)/logs $(VIEWS_DIR)
+	FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views.log
+	for corner in ss ff; do \
+	  FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/liberty.tcl 2>&1 | tee $(FLOW_DIR)/logs/liberty_$$corner.log || exit 1; \
+	done
+	rm -f $(STAMPS)/views.*
+	touch $@

@@ -1,0 +1,313 @@
+source flow/netlist.tcl
+source flow/macros.tcl
+read_db $::env(CHECKED_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set failures 0
+
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+
+proc pass {message} {
+  puts "PASS $message"
+}
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# UTILIZATION
+# Cells, taps and macros over the core, and the density of standard cells in
+# bins of 10 um over the rows that are free for them.
+set bin [expr {10 * $dbu}]
+set columns [expr {([$core xMax] - [$core xMin] + $bin - 1) / $bin}]
+set used_area 0.0
+set cell_area {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set used_area [expr {$used_area + $area}]
+  if {[$master isBlock]} continue
+  lassign [$inst getLocation] x y
+  set key [list [expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]]
+  dict incr cell_area $key [expr {wide($area)}]
+}
+set free_area {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set row_bin [expr {([$box yMin] - [$core yMin]) / $bin}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set left [expr {max([$box xMin], [$core xMin] + $column * $bin)}]
+    set right [expr {min([$box xMax], [$core xMin] + ($column + 1) * $bin)}]
+    if {$right > $left} {
+      dict incr free_area [list $column $row_bin] [expr {wide($right - $left) * $height}]
+    }
+  }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100 * $used_area / $core_area}]
+set peak 0.0
+set peak_bin ""
+dict for {key area} $cell_area {
+  if {![dict exists $free_area $key]} continue
+  set free [dict get $free_area $key]
+  if {$free < $bin * $bin / 4} continue
+  set density [expr {100.0 * $area / $free}]
+  if {$density > $peak} {
+    set peak $density
+    set peak_bin $key
+  }
+}
+puts [format "UTILIZATION %.1f%% of a %.2f x %.2f um core; peak density %.1f%% in bin %s" \
+  $utilization [microns [$core dx]] [microns [$core dy]] $peak $peak_bin]
+if {$utilization > 60.0} {
+  fail [format "utilization %.1f%% is over 60%%" $utilization]
+} else {
+  pass [format "utilization %.1f%%" $utilization]
+}
+if {$peak > 60.0} {
+  fail [format "local density %.1f%% in bin %s is over 60%%" $peak $peak_bin]
+} else {
+  pass [format "local density at most %.1f%%" $peak]
+}
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($ratio - 1.5) > 0.01} {
+  fail [format "outline is %.3f:1, not 3:2" $ratio]
+} else {
+  pass [format "outline %.2f x %.2f um, 3:2 with the long edge south" [microns [$die dx]] [microns [$die dy]]]
+}
+
+# MACROS
+# Each macro by its role: where it stands and which way its pins face (R0
+# west, MY east).
+set places {
+  kernel_a MY north
+  kernel_b R0 north
+  coef_a   MY west
+  coef_b   MY west
+  result_a R0 east
+  result_b R0 east
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach {role orient edge} $places {
+  set inst [macro_of $role]
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set side [dict get {north yMax west xMin east xMax} $edge]
+  if {[$inst getOrient] ne $orient} {
+    fail "$name is [$inst getOrient], not $orient"
+  } elseif {abs([$box $side] - [$core $side]) > 0.1 * $dbu} {
+    fail "$name does not stand against the $edge edge of the core"
+  } else {
+    pass "$name $orient against the $edge edge"
+  }
+}
+set west [[macro_of kernel_a] getBBox]
+set east [[macro_of kernel_b] getBBox]
+set channel [microns [expr {[$east xMin] - [$west xMax]}]]
+set offset [microns [expr {([$east xMin] + [$west xMax]) / 2 - [$die xCenter]}]]
+if {abs($channel - 18.0) > 0.5 || abs($offset) > 1.0} {
+  fail [format "kernel channel is %.2f um wide and %.2f um off the middle" $channel $offset]
+} else {
+  pass [format "kernel channel %.2f um wide in the middle" $channel]
+}
+
+# KEEP-OUTS
+# No standard cell within 2.16 um of a macro.
+set halo [expr {round(2.16 * $dbu) - 1}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intruders
+      if {$intruders <= 5} {
+        fail "[$inst getName] lies in the halo of [$macro getName]"
+      }
+    }
+  }
+}
+if {!$intruders} {
+  pass "no cell in a macro halo"
+} else {
+  fail "$intruders cells in macro halos"
+}
+
+# PINS
+# Each group of flow/pin_order.txt lies on its edge and layer in the order
+# written, and every port is in a group.
+set listed {}
+set stream [open flow/pin_order.txt]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  set names [lassign $line edge from to layer]
+  set pins {}
+  foreach name $names {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
+      set step [expr {$first <= $last ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend pins "$bus\[$bit\]"
+      }
+    } else {
+      lappend pins $name
+    }
+  }
+  set previous -1
+  set wrong 0
+  foreach pin $pins {
+    lappend listed $pin
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      fail "pin $pin of flow/pin_order.txt is no port"
+      continue
+    }
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set y [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]
+    if {[[$box getTechLayer] getName] ne $layer || ([$box yMin] != $y && [$box yMax] != $y)} {
+      fail "pin $pin is not on the $edge edge on $layer"
+      incr wrong
+    }
+    if {[$box xMin] <= $previous} {
+      fail "pin $pin is out of order"
+      incr wrong
+    }
+    set previous [$box xMin]
+  }
+  if {!$wrong} {
+    pass "[llength $pins] pins on the $edge edge on $layer in order, [lindex $pins 0] to [lindex $pins end]"
+  }
+}
+close $stream
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $listed} {
+    fail "port [$bterm getName] is not in flow/pin_order.txt"
+  }
+}
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+if {abs([$clock_box xCenter] - [$die xCenter]) > $dbu} {
+  fail "clk is not at the middle of the north edge"
+} else {
+  pass "clk at the middle of the north edge"
+}
+set candidate_east 0
+set result_west [$die xMax]
+foreach bterm [$block getBTerms] {
+  set x [[[lindex [$bterm getBPins] 0] getBBox] xCenter]
+  if {[string match cand_* [$bterm getName]]} {
+    set candidate_east [expr {max($candidate_east, $x)}]
+  } elseif {[string match res_* [$bterm getName]]} {
+    set result_west [expr {min($result_west, $x)}]
+  }
+}
+if {$candidate_east >= $result_west} {
+  fail "the candidate stream reaches east of the result stream"
+} else {
+  pass "candidate stream west of the result stream"
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan input through the SI pins to its scan
+# output. Every flop must be in exactly one chain, with its SE on scan_en.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    dict set flops $inst 0
+  }
+}
+lassign [synchronizer_stages] first_stage second_stage
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  while 1 {
+    set repeaters {}
+    set next ""
+    set ends 0
+    foreach leaf [leaf_loads $net repeaters] {
+      set pin [lindex $leaf 0]
+      if {[string match *dbBTerm $pin] && [$pin getName] eq "scan_out\[$chain\]"} {
+        set ends 1
+      } elseif {[string match *dbITerm $pin] && [[$pin getMTerm] getName] eq "SI"} {
+        set next [$pin getInst]
+      }
+    }
+    if {$ends || $next eq ""} break
+    if {![dict exists $flops $next]} {
+      fail "chain $chain reaches [$next getName], which is no flop"
+      break
+    }
+    if {[dict get $flops $next]} {
+      fail "chain $chain reaches [$next getName] a second time"
+      break
+    }
+    dict set flops $next 1
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
+  }
+  if {!$ends} {
+    fail "chain $chain does not reach scan_out\[$chain\]"
+  }
+  if {$last eq $first_stage} {
+    fail "chain $chain ends on the synchronizer's first stage"
+  }
+  lappend lengths $length
+}
+set outside [llength [lmap {inst seen} $flops {if {$seen} continue; set inst}]]
+if {$outside} {
+  fail "$outside flops are in no chain"
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+if {$spread > 1} {
+  fail "chain lengths $lengths differ by $spread"
+} else {
+  pass "8 chains of $lengths flops, all [dict size $flops] flops in a chain"
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set repeaters {}
+set enabled 0
+foreach leaf [leaf_loads $scan_enable repeaters] {
+  set pin [lindex $leaf 0]
+  if {[string match *dbITerm $pin] && [[$pin getMTerm] getName] eq "SE" && [dict exists $flops [$pin getInst]]} {
+    incr enabled
+  }
+}
+if {$enabled != [dict size $flops]} {
+  fail "[expr {[dict size $flops] - $enabled}] flops have SE off scan_en"
+} else {
+  pass "every SE on scan_en"
+}
+
+# ROUTING LAYERS
+set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+if {$lowest ne "M2" || $highest ne "M7"} {
+  fail "signals route on $lowest to $highest, not M2 to M7"
+} else {
+  pass "signals route on M2 to M7"
+}
+
+if {$failures} {
+  puts "CHECK FLOORPLAN FAIL ($failures)"
+  exit 1
+}
+puts "CHECK FLOORPLAN PASS"

@@ -1,0 +1,80 @@
+source flow/backend.tcl
+source flow/checks.tcl
+read_stage $flow_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints flow/lfnst_flow.sdc
+file mkdir $flow_dir/reports
+
+# LAYERS
+# Signals route on M2 to M7 and the clock on M4 to M7, the layers that its
+# wires were estimated on. M2 carries the rails and most pin access, and the
+# kernel words cross the channel on M3 and M4, so those layers keep more of
+# their tracks in reserve than the upper ones.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+
+# GLOBAL ROUTE
+# The router's own table gives the overflow of each layer. Any overflow
+# that is left stops the flow, with the congested cells in the report.
+pin_access
+set congestion_report $flow_dir/reports/congestion.rpt
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose} message]} {
+  write_db $flow_dir/route_failed.odb
+  utl::error FLW 50 "global route left overflow, see $congestion_report: $message"
+}
+puts "ROUTE no overflow after global route"
+
+# INCREMENTAL REPAIR
+# Wires from the global route replace the placement estimates. Slew,
+# capacitance, setup at SS or hold at SS and FF that fail on them are
+# repaired, and only the nets that the repair touched are routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "ROUTE before repair: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
+  [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $electrical]
+
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -verbose
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin 10 -verbose
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+}
+check_placement -verbose
+global_connect
+
+# REPORTS
+report_design_area
+report_clock_skew -setup
+report_clock_skew -hold
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  report_checks -scenes $corner -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# CHECKS
+check_supplies
+check_constrained
+
+write_db $flow_dir/route.odb

@@ -1,0 +1,64 @@
+include = "signoff/lfnst.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/lfnst/base/1_2_yosys.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/lfnst_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/lfnst_shift.sdc"]
+
+# MACROS
+# The kit's fakeram model ORs each write into the old word, the
+# fakeregfile model has the wrong ports and fakeram7_128x64 has none.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches eight chains after placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+stages = 2
+reason = "rst_n is asynchronous to clk and enters the two-flop reset synchronizer"
+
+# In shift the scan enable selects the synchronizer's scan inputs, so rst_n
+# reaches no register there.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "shift mode holds scan_en high, which takes the first stage's scan input in place of rst_n"
+
+# FAULTS
+# The floorplan check must catch a kernel store whose pins face away from
+# the channel.
+[[fault]]
+name = "kernel_macro_turned"
+build = "openroad -no_init -exit tests/faults/turn_kernel_macro.tcl"
+command = "make check-floorplan"
+says = "not MY"
+needs = ["build/flow/detail.odb"]
