@@ -25,6 +25,7 @@ ALL_ONES_48 = (1 << 48) - 1
 # The bench keeps sending after a reset that lands in mid-stream, and up to three
 # beats can still be taken before the reset reaches the parser.
 RESET_WINDOW_BEATS = 4
+SHORTEST_RESET = 4
 
 
 class Stream:
@@ -445,6 +446,17 @@ def run_reset(stream):
         stream.result_reset(beats_first, cycles=rng.randrange(8, 16))
         a_few(2)
         stream.drain()
+
+    # The shortest reset, landing every three cycles of a candidate's passes and
+    # result. Four cycles do not flush the schedule's delay lines, so each of
+    # them must be cleared by the reset itself.
+    for short, span in ((False, 330), (True, 130)):
+        for delay in range(0, span, 3):
+            a_few(1, short=short)
+            stream.wait(delay)
+            stream.reset(cycles=SHORTEST_RESET, quiet=True)
+        a_few(2)
+        stream.drain()
     stream.finish()
 
 
@@ -685,18 +697,55 @@ def run_extremes(stream):
     table = [rng.randrange(4096) for _ in range(256)]
     for sweep in (table, [entry ^ 0xFFF for entry in table]):
         stream.beats(m.rate_packet(0, sweep))
-        for k in range(16):
-            qp, t, rect = 28, 1, k % 2
-            values = []
-            for i in range(16):
-                level = (i + k) % 16
-                if level == 15:
-                    level = rng.choice((15, 16, 200, 1000))
-                value = level_input(level, qp, t, rect, stream.config.offsets[i])
-                values.append(rng.choice((1, -1)) * value)
-            send(m.Candidate(tset=1, qp=qp, t=t, rect=rect, lam=rng.randrange(1 << 18), lam_shift=rng.randrange(16),
-                             coefs=identity_input(values, 48)))
+
+        # A write clocks the whole row of each entry it touches. Rewriting four
+        # entries of every row with their own values must leave the other twelve
+        # as they were, which the two passes check for all sixteen columns.
+        for first in (0, 8):
+            for row in range(16):
+                start = 16 * row + first
+                stream.beats(m.rate_packet(start, sweep[start:start + 4]))
+            for k in range(16):
+                qp, t, rect = 28, 1, k % 2
+                values = []
+                for i in range(16):
+                    level = (i + k) % 16
+                    if level == 15:
+                        level = rng.choice((15, 16, 200, 1000))
+                    value = level_input(level, qp, t, rect, stream.config.offsets[i])
+                    values.append(rng.choice((1, -1)) * value)
+                send(m.Candidate(tset=1, qp=qp, t=t, rect=rect, lam=rng.randrange(1 << 18), lam_shift=rng.randrange(16),
+                                 coefs=identity_input(values, 48)))
+
+    # every |y| exactly on a rounding step of the quantizer, both signs, every q and both flags
+    for rect in (0, 1):
+        for q in range(6):
+            per = rng.randrange(2)
+            t = rng.randrange(-1, 2 + rect - per)
+            magnitudes = [step_input(q, per * 6 + q, t, rect, stream.config.offsets[i], rng) for i in range(16)]
+            for sign in (1, -1):
+                values = [sign * magnitude * (-1 if i % 3 == 2 else 1) for i, magnitude in enumerate(magnitudes)]
+                send(m.Candidate(tset=1, qp=per * 6 + q, t=t, rect=rect, lam=rng.randrange(1 << 18), lam_shift=rng.randrange(16),
+                                 coefs=identity_input(values, 48)))
     stream.finish()
+
+
+def step_input(q, qp, t, rect, offset, rng):
+    """A |y| whose scaled value plus offset lands exactly on a multiple of the final shift.
+
+    Scales with a high power of two have no such value for some offsets, and a
+    random |y| stands in then.
+    """
+    shift = m.shift_of(qp, t) + 5 - rect
+    scale = m.QUANT_SCALE[rect][q]
+    start = rng.randrange(1, 16384)
+    for magnitude in list(range(start, 32768)) + list(range(2, start)):
+        if (magnitude * scale + (offset << shift)) % (1 << (shift + 9)) == 0:
+            level = m.quantize(magnitude, qp, t, rect, offset)
+            if level < 32767:
+                assert level > m.quantize(magnitude - 1, qp, t, rect, offset)
+                return magnitude
+    return start
 
 
 def level_input(level, qp, t, rect, offset):

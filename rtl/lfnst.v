@@ -1,6 +1,6 @@
 // LFNST search engine top level.
 module lfnst #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input          clk,
   input          rst_n,

@@ -13,8 +13,8 @@ module lfnst_tb;
   localparam EXPECTED_DEPTH = 8192;
   localparam QUEUE_DEPTH = 64;
 
-  // The design is built with its default LANES, which is 8.
-  localparam LANES = 8;
+  // The design is built with its default LANES, which is 4.
+  localparam LANES = 4;
   localparam LATENCY_LIMIT = 3 * 768 / LANES + 32;
   localparam INTERVAL_LIMIT = 1536 / LANES;
 
