@@ -78,16 +78,16 @@ needs no drain of its own.
 Throughput and latency
 ======================
 
-At eight lanes the block accepts a long candidate every 192 cycles, which is 5.2 M candidates/s
-at 1.0 GHz, and a short one every 64 cycles. To keep that rate the core sends the headers and all
+The block is built with four lanes. It accepts a long candidate every 384 cycles, which is 2.6 M
+candidates/s at 1.0 GHz, and a short one every 128 cycles. To keep that rate the core sends the headers and all
 but the last coefficient beat of the next candidate while the current one runs. The block takes
 the last beat only when it can start the candidate's passes at once.
 
-The first result beat is transferred at most 320 cycles after the candidate's last coefficient
+The first result beat is transferred at most 608 cycles after the candidate's last coefficient
 beat, with res_ready high. The core's mode-decision schedule may rely on that figure for every
 candidate. While res_ready is low the block goes on working until eight results wait, and then
-holds the next candidate's last beat. A four-lane build halves the rate and has a bound of 608
-cycles.
+holds the next candidate's last beat. An eight-lane build would double the rate and have a bound
+of 320 cycles.
 
 Units
 =====

@@ -89,8 +89,10 @@ ties go to the lower index. The result carries the chosen index and its cost.
 Units
 =====
 
-LANES sizes both arrays and the quantizer. It is 8 by default, and 4 is the other legal value,
-since each lane owns P = 16/LANES rows of the kernel.
+LANES sizes both arrays and the quantizer. It is 4 in the built block, and 8 is the other legal
+value, since each lane owns P = 16/LANES rows of the kernel. The first synthesis gave 84,114 cells
+at eight lanes and 66,506 at four, so four lanes is the nearer to the planned size and is the one
+we build. The planned size is corrected in the floorplan section.
 
 ================  =========================  ================================================
 unit              modules                    contents
@@ -185,7 +187,7 @@ formatter, including one read lost to a result-buffer write        318         5
 The first result beat is therefore transferred at edge 318 at the latest with res_ready high, two
 cycles inside the bound of 3 * 96 + 32 = 320. At four lanes the start, the passes and Q take 3 +
 384 + 11 + 192 = 590 cycles, and the same tail of 18 cycles meets the bound of 608 with nothing to
-spare. We treat eight lanes as the design point.
+spare. The bench measures 597 cycles at four lanes, so the margin in practice is 11 cycles.
 
 Each array is busy 2 * N * P cycles per candidate, so long candidates are accepted every 1,536 /
 LANES cycles. That is 192 cycles at eight lanes, or 5.2 M candidates/s at 1.0 GHz, and 384 cycles
@@ -223,8 +225,8 @@ above has no room for extra stages.
 The accumulators loop on themselves every cycle. They stay in carry-save form through a pass, with
 one carry-propagate add at its end, so the loop is one compressor level deep. The quantizer,
 dequantizer and the cost chain sit between passes on the latency path and get no spare stages.
-At eight lanes they must fit Q = 9 and the 13-cycle tail of the timing figures. Stage registers in
-these pipelines are named ``<name>_s<n>_q`` so that the stage-balance script can group them.
+They must fit Q (9 at eight lanes, 11 at four) and the 13-cycle tail of the timing figures.
+Stage registers in these pipelines are named ``<name>_s<n>_q`` so that the stage-balance script can group them.
 
 The x_j broadcast register and the kernel word bytes feed every lane, so their fanout is far above
 24. They stay single registers in the RTL, and the flow clones them from placed timing by location
