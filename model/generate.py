@@ -449,8 +449,9 @@ def run_reset(stream):
 
     # The shortest reset, landing every three cycles of a candidate's passes and
     # result. Four cycles do not flush the schedule's delay lines, so each of
-    # them must be cleared by the reset itself.
-    for short, span in ((False, 330), (True, 130)):
+    # them must be cleared by the reset itself. The spans reach past the first
+    # result beat at four lanes, the slower of the two builds.
+    for short, span in ((False, 620), (True, 240)):
         for delay in range(0, span, 3):
             a_few(1, short=short)
             stream.wait(delay)

@@ -1,10 +1,14 @@
 include = "signoff/lfnst.limits.toml"
 design = "design.json"
 
+# The build folder of the layout under judgement (-D flow=build/be for a trial).
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/lfnst/base/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/results/asap7/lfnst/base/1_2_yosys.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]
@@ -62,3 +66,20 @@ build = "openroad -no_init -exit tests/faults/turn_kernel_macro.tcl"
 command = "make check-floorplan"
 says = "not MY"
 needs = ["build/flow/detail.odb"]
+
+# The four-state run must see res_valid left over when the formatter's
+# holding register loses its reset.
+[[fault]]
+name = "formatter_lost_reset"
+patch = "tests/xprop/formatter_lost_reset.patch"
+command = "make xprop"
+says = "XPROP FAIL"
+
+# The scan shift simulation must see a chain cut by one flop whose scan
+# enable is tied low.
+[[fault]]
+name = "scan_enable_cut"
+build = "openroad -no_init -exit tests/scan/cut_scan_enable.tcl"
+command = "make scan-sim"
+says = "SCAN FAIL"
+needs = ["build/flow/detail.odb", "build/flow/scan_chains.txt"]
