@@ -20,8 +20,10 @@ COMMON = flow/setup.tcl flow/checks.tcl flow/netlist.tcl flow/macros.tcl
 # STAGE KEYS
 # A stage reruns when the hash of its own inputs and of the stage before it
 # changes. Dates are not used, since a fresh checkout lays every file anew.
+# Synthesis takes its period from ABC_CLOCK_PERIOD_IN_PS, so the constraints
+# are keyed from placement on.
 key = $(shell (echo '$(2)'; cat $(1)) | sha1sum | cut -c1-16)
-KEY_synth := $(call key,design.json $(RTL) flow/config.mk $(SDC),$(DONT_USE))
+KEY_synth := $(call key,design.json $(RTL) flow/config.mk,$(DONT_USE))
 KEY_floorplan := $(call key,flow/floorplan.tcl flow/pin_order.txt $(COMMON),$(KEY_synth))
 KEY_grid := $(call key,flow/grid.tcl $(COMMON),$(KEY_floorplan))
 KEY_scan := $(call key,flow/scan.tcl $(COMMON),$(KEY_grid))
@@ -78,8 +80,49 @@ check-floorplan: detail
 	mkdir -p $(FLOW_DIR)/logs
 	CHECKED_ODB=$(CHECKED_ODB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
+# runs/place.png is drawn by this target and committed.
 image: detail
-	klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/detail.def -rd image=$(FLOW_DIR)/detail.png
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/detail.def -rd image=runs/place.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# TESTS
+# `make ci` is the test command that CI runs.
+.PHONY: ci model-test bench-check
+
+model-test:
+	python3 model/test_model.py
+	python3 model/generate.py --out build/cases
+	diff -r build/cases tests/cases
+
+bench-check:
+	signoff run signoff/lfnst.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
+
+ci: model-test bench-check ci-flow early check-floorplan
+
+# FOUR-STATE AND SCAN SIMULATIONS
+# Both read the kit's cell models from the platform in place. XPROP_RTL and
+# SCAN_ODB can point at another copy of the design.
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+VERIF_DIR = build/verif
+XPROP_RTL ?= $(RTL)
+XPROP_DIR ?= $(VERIF_DIR)/xprop
+SCAN_ODB ?= $(FLOW_DIR)/detail.odb
+SCAN_DIR ?= $(VERIF_DIR)/scan
+
+.PHONY: xprop scan-sim
+
+xprop:
+	mkdir -p $(XPROP_DIR)
+	iverilog -g2012 -o $(XPROP_DIR)/xprop.vvp -s lfnst_xprop_tb tests/xprop/lfnst_xprop_tb.sv \
+	  tests/xprop/macros.v tests/xprop/icg_lvt.v $(XPROP_RTL) $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  > $(XPROP_DIR)/build.log 2>&1 || { cat $(XPROP_DIR)/build.log; exit 1; }
+	vvp -n $(XPROP_DIR)/xprop.vvp 2>&1 | tee $(XPROP_DIR)/xprop.log
+	grep -q '^XPROP PASS' $(XPROP_DIR)/xprop.log
+
+scan-sim:
+	mkdir -p $(SCAN_DIR)
+	python3 tests/scan/scan_sim.py $(SCAN_ODB) --out $(SCAN_DIR) 2>&1 | tee $(SCAN_DIR)/scan_sim.log
+
+include flow/backend.mk

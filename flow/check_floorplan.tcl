@@ -148,6 +148,50 @@ if {!$intruders} {
   fail "$intruders cells in macro halos"
 }
 
+# Each macro has a soft blockage just outside its halo on the side of its
+# pins, and cells fill at most half of the rows under it.
+proc overlap {box other} {
+  set width [expr {min([$box xMax], [$other xMax]) - max([$box xMin], [$other xMin])}]
+  set height [expr {min([$box yMax], [$other yMax]) - max([$box yMin], [$other yMin])}]
+  return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  set band ""
+  foreach blockage [$block getBlockages] {
+    set region [$blockage getBBox]
+    if {[$macro getOrient] eq "MY"} {
+      set gap [expr {[$region xMin] - [$box xMax]}]
+    } else {
+      set gap [expr {[$box xMin] - [$region xMax]}]
+    }
+    if {[$blockage isSoft] && $gap >= 0 && $gap <= $halo + 1 && [$region yMax] > [$box yMin] && [$region yMin] < [$box yMax]} {
+      set band $region
+    }
+  }
+  if {$band eq ""} {
+    fail "no blockage in front of the pins of $name"
+    continue
+  }
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      set cells [expr {$cells + [overlap [$inst getBBox] $band]}]
+    }
+  }
+  set rows 0.0
+  foreach row [$block getRows] {
+    set rows [expr {$rows + [overlap [$row getBBox] $band]}]
+  }
+  set density [expr {100 * $cells / $rows}]
+  if {$density > 50.0} {
+    fail [format "cells fill %.1f%% of the band in front of the pins of %s" $density $name]
+  } else {
+    pass [format "band in front of the pins of %s at %.1f%%" $name $density]
+  }
+}
+
 # PINS
 # Each group of flow/pin_order.txt lies on its edge and layer in the order
 # written, and every port is in a group.

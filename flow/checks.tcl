@@ -20,10 +20,13 @@ proc check_constrained {} {
   set unconstrained {}
   foreach line [split $messages "\n"] {
     if {![regexp {^  (\S+)$} $line -> name]} continue
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
-      incr open
-      continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        incr open
+        continue
+      }
     }
     lappend unconstrained $name
   }
@@ -88,4 +91,59 @@ proc check_supplies {args} {
     check_power_grid -net $net {*}$args
   }
   puts "CHECK supplies: every supply pin is on VDD or VSS, and both grids are connected"
+}
+
+# REPORTS
+# Registers are grouped by name without bit index, clone suffix or lane
+# number, so that every bit and lane of one stage register falls in one
+# group.
+proc register_group {pin} {
+  set name [regsub {/[A-Z]+$} $pin ""]
+  set name [regsub {(\[\d+\])*\$_.*$} $name ""]
+  set name [regsub {_clone\d+.*$} $name ""]
+  return [regsub -all {\[\d+\]} $name {[*]}]
+}
+
+# The worst setup endpoints in the current mode, one path each, with the
+# cells along it, and a table of the same endpoints by register group.
+proc report_worst_endpoints {count path} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_property $path_end slack] $path_end]
+  }
+  set ends [lrange [lsort -real -index 0 $ends] 0 $count-1]
+
+  set stream [open $path w]
+  set groups {}
+  foreach entry $ends {
+    lassign $entry slack path_end
+    set points [get_property $path_end points]
+    set start [get_full_name [get_property [lindex $points 0] pin]]
+    set end [get_full_name [get_property [lindex $points end] pin]]
+    set cells {}
+    set buffers 0
+    foreach point [lrange $points 1 end-1] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[regexp {^(BUF|HB)} $master]} {
+        incr buffers
+      }
+      lappend cells [regsub {_ASAP7_75t} $master ""]
+    }
+    set arrival [get_property [lindex $points end] arrival]
+    puts $stream [format "slack %.1f ps  arrival %.1f ps  depth %d (%d buffers)" $slack $arrival [llength $cells] $buffers]
+    puts $stream "  from $start"
+    puts $stream "  to   $end"
+    puts $stream "  cells [join $cells { }]"
+    puts $stream ""
+    set key "[register_group $start] -> [register_group $end]"
+    dict lappend groups $key $slack
+  }
+
+  puts $stream [format "%-8s %-5s %s" "worst" "count" "start group -> end group"]
+  foreach {key slacks} $groups {
+    puts $stream [format "%-8.1f %-5d %s" [tcl::mathfunc::min {*}$slacks] [llength $slacks] $key]
+  }
+  close $stream
 }

@@ -6,7 +6,10 @@ read_constraints flow/lfnst_flow.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set limit 24
+
+# A register keeps at most 23 sinks of its own, so that with the next flop of
+# its scan chain none drives more than 24.
+set limit 23
 
 # Splits leaf loads into count groups of near equal size by cutting the
 # longer side of their spread, so that each group is one cluster of sinks.
@@ -45,33 +48,41 @@ proc centre_of {leaves} {
 }
 
 # CLONING
-# Every register but the synchronizer drives at most 24 sinks. A register
-# over that is copied, one copy for each cluster of sinks, and each copy is
-# placed at the centre of its cluster. The copies are real scan flops, so
-# they enter the chains and equivalence. A load that needs the inverted
-# value gets its own inverter beside its cluster, since SDFH has only QN.
+# A register over the limit is copied, one copy for each cluster of sinks,
+# and each copy is placed at the centre of its cluster. The copies are real
+# scan flops, so they enter the chains and equivalence. A load that needs the
+# inverted value gets its own inverter beside its cluster, since SDFH has
+# only QN. The synchronizer is left alone.
 set synchronizer [synchronizer_stages]
 set clones 0
 set cloned 0
-for {set pass 1} {$pass <= 3} {incr pass} {
+# A register that feeds a cloned one gains the copies' D pins, so the count
+# is taken again after each pass.
+for {set pass 1} {1} {incr pass} {
   set over {}
   foreach inst [$block getInsts] {
     if {![is_flop $inst] || $inst in $synchronizer} continue
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} continue
     set repeaters {}
-    set leaves [leaf_loads $net repeaters]
-    if {[llength $leaves] > $limit} {
-      lappend over [list $inst $leaves $repeaters]
+    if {[llength [leaf_loads $net repeaters]] > $limit} {
+      lappend over $inst
     }
   }
   puts "CLONE pass $pass: [llength $over] registers over $limit sinks"
   if {![llength $over]} break
+  if {$pass > 6} {
+    utl::error FLW 40 "[llength $over] registers still over $limit sinks after six passes"
+  }
 
-  foreach entry $over {
-    lassign $entry register leaves repeaters
+  # The loads are traced again for each register, because a register cloned
+  # earlier in the pass may hang its copies on this one's repeater nets.
+  foreach register $over {
     set name [$register getName]
     set qn_net [[$register findITerm QN] getNet]
+    set repeaters {}
+    set leaves [leaf_loads $qn_net repeaters]
+    if {[llength $leaves] <= $limit} continue
     foreach leaf $leaves {
       [lindex $leaf 0] disconnect
     }
@@ -119,7 +130,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         }
       }
       if {[llength $inverted]} {
-        set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] "[$flop getName]_q"]
+        set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] "[$flop getName]_inverter"]
         set q_net [odb::dbNet_create $block "[$flop getName]_q"]
         [$inverter findITerm A] connect $net
         [$inverter findITerm Y] connect $q_net
@@ -149,3 +160,8 @@ report_tns
 report_design_area
 
 write_db $flow_dir/clone.odb
+
+# CHECKS
+check_macros
+check_supplies -floorplanning
+check_constrained

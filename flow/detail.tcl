@@ -5,18 +5,18 @@ read_constraints flow/lfnst_flow.sdc
 
 # DETAILED PLACEMENT
 detailed_placement
+
+# TIMING REPAIR
+# Setup is repaired on legal positions and in the flow's own mode, which
+# also times the scan enable tree at the functional period. The cells that
+# are resized or added are then legalized again.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
-
-# REPORTS
-# Setup at SS in the functional mode, from the flow's constraints with 5% OCV.
 estimate_parasitics -placement
-report_design_area
-report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {input_pin fanout cap slew} -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $flow_dir/detail.odb
 write_def $flow_dir/detail.def
@@ -25,3 +25,16 @@ write_def $flow_dir/detail.def
 check_macros
 check_supplies
 check_constrained
+
+# REPORTS
+# Placed timing is reported in the flow's mode and then in the functional
+# mode, which holds scan_en low as sign-off does.
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_tns
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_worst_endpoints 30 $flow_dir/reports/paths.txt

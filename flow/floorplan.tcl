@@ -93,11 +93,12 @@ foreach role {result_a result_b} {
 
 # KEEP-OUTS
 # Rows stop 2.16 um from every macro. In front of the pins a further band of
-# 6 um is held at half density, which leaves room for the hold buffers that
-# the macro inputs need, and the kernel channel is held at 55%. The blockages
-# are made soft, which the global placer still fills only to their density,
-# since the detailed placer and the tree builder take any other blockage as a
-# hard one.
+# 6 um is held to about 45% density, which leaves room for the hold buffers
+# that the macro inputs need. The global placer fills what a blockage leaves
+# free to its own target of about 55%, so the bands are set to 82%. The rest
+# of the kernel channel needs no blockage, since the 55% allowed there is the
+# placer's own target. The blockages are made soft, because the detailed
+# placer and the tree builder take any other blockage as a hard one.
 set halo 2.16
 set pin_band 6.0
 foreach inst [$block getInsts] {
@@ -115,13 +116,7 @@ foreach inst [$block getInsts] {
     set to [expr {$left - $halo}]
     set from [expr {$to - $pin_band}]
   }
-  create_blockage -region [list $from [expr {max($bottom, $margin)}] $to [expr {min($top, $core_top)}]] -max_density 50
-}
-
-set channel_left [expr {$middle - $channel / 2 + $halo + $pin_band}]
-set channel_right [expr {$middle + $channel / 2 - $halo - $pin_band}]
-create_blockage -region [list $channel_left $kernel_y $channel_right $core_top] -max_density 55
-foreach blockage [$block getBlockages] {
+  set blockage [create_blockage -region [list $from [expr {max($bottom, $margin)}] $to [expr {min($top, $core_top)}]] -max_density 82]
   $blockage setSoft
 }
 

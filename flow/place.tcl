@@ -12,18 +12,24 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # from placed wires.
 remove_buffers
 buffer_ports
-global_placement -timing_driven -density 0.55
+
+# Hierarchical synthesis leaves constant inputs at module boundaries, so one
+# tie cell can drive hundreds of pins, and the timer then gives every gate on
+# that net an input slew of about 2 ns. Each pin gets a tie cell of its own,
+# after buffer removal has joined the tie nets.
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# The cells fill 51% of the free rows at the start, and the placer's timing
+# mode raises the target to their share after its repairs (about 55%). It
+# stops at 5% overflow rather than 10%, because the bins left over the target
+# put one 10 um bin beside kernel store B above 60% after legalization.
+global_placement -timing_driven -density 0.53 -overflow 0.05
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 repair_design
 global_connect
-
-# REPORTS
-report_design_area
-report_worst_slack -max
-report_tns
-report_checks -path_delay max -format full_clock_expanded -fields {input_pin fanout cap slew} -digits 1
 
 write_db $flow_dir/place.odb
 
@@ -31,3 +37,11 @@ write_db $flow_dir/place.odb
 check_macros
 check_supplies -floorplanning
 check_constrained
+
+# REPORTS
+# Timing in the functional mode, which holds scan_en low as sign-off does.
+report_design_area
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_tns
+report_worst_endpoints 30 $flow_dir/reports/paths_global.txt

@@ -142,8 +142,18 @@ foreach order $chains {
 close $stream
 puts "STITCH removed $removed cells left without loads"
 
+# ELECTRICAL REPAIR
 estimate_parasitics -placement
+repair_design
+global_connect
+
+# REPORTS
 report_worst_slack -max
 report_tns
 
 write_db $flow_dir/stitch.odb
+
+# CHECKS
+check_macros
+check_supplies -floorplanning
+check_constrained

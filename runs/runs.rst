@@ -1,0 +1,81 @@
+====
+Runs
+====
+
+Every run below takes the same four-lane netlist through our own stages from the floorplan to
+detailed placement, on 8 threads. Synthesis gave 66,506 cells, of which 8,662 are flops and six are
+macros (ORFS, CORNER = WC). The floorplan is the same in all of them: a die of 197.262 x 131.490 um
+and a core of 192.942 x 127.170 um.
+
+Timing is at SS with 5% OCV and 30 ps of setup uncertainty, on estimated wires with ideal clocks.
+WNS, TNS and hold are in the functional mode (scan_en held low) after detailed placement, unless
+the entry says otherwise. Overflow is the global placer's final density overflow, because no run
+has reached global routing, and so no run has a DRC count yet. Area is that of the standard cells
+and macros, with its share of the core.
+
+=======  ===============================  =======  =========  ==========  =========  ========  ===  ===========
+run      state                            reached  WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC  area (um2)
+=======  ===============================  =======  =========  ==========  =========  ========  ===  ===========
+place-1  stages as first committed        detail   -68.1 (a)  -1,092 (a)  +20.9 (a)  0.098     --   13,083, 53%
+place-2  tie cells before buffer removal  detail   -33.2      -1,023      +17.5      0.098     --   13,154, 54%
+place-3  tie cells after buffer removal   detail   -13.8      -231        +19.7      0.099     --   13,275, 54%
+place-4  setup repair after legalization  detail   +3.1       0           +19.7      0.099     --   13,275, 54%
+place-5  placer target 53%                detail   +6.5       0           +18.5      0.098     --   13,280, 54%
+place-6  placer stops at 5% overflow      detail   +2.4       0           +19.7      0.050     --   13,281, 54%
+place-7  pin bands at about 45%           detail   +2.8       0           +18.3      0.049     --   13,273, 54%
+=======  ===============================  =======  =========  ==========  =========  ========  ===  ===========
+
+(a) At global placement. place-1 did not report functional timing after detailed placement.
+
+The runs were made on the RTL of commit b443089. place-7 is the flow of the commit that adds
+this table, and the earlier runs are steps towards it. Each
+entry has a record of its own in this folder, named after the run. place.png is drawn from
+place-7 by ``make image``.
+
+Stage times
+===========
+
+Wall times of place-7 on 8 threads, with other jobs sharing the machine. Clone, stitch and detail
+are from the last run, with the guards in every stage. Synthesis is that of the
+netlist used by every run. Global placement took between 255 s and 466 s over these runs,
+depending on the load.
+
+=========================  ========
+stage                      time (s)
+=========================  ========
+synthesis                  185
+floorplan                  9
+grid                       73
+scan                       10
+place                      255
+clone                      80
+stitch                     59
+detail                     188
+early (on place.odb)       120
+check-floorplan            21
+=========================  ========
+
+The flow repeats exactly at a fixed thread count. A second run of place-7 from its scan database
+gave place.odb, detail.odb and detail.def with the same checksums, and global placement on 4
+threads gave the same slack as on 8.
+
+Checks seen failing
+===================
+
+Each guard of the stages and the floorplan check were run once on a broken input. The guards were
+tried in scratch sessions on a placed database, and the floorplan check by the sign-off fault
+kernel_macro_turned, which passes on a clean copy and prints "not MY" on the turned one
+(``signoff run signoff/lfnst.toml --only faults``).
+
+=====================================  ======================================================================
+broken input                           message
+=====================================  ======================================================================
+false path to a pin that is not there  ``[ERROR FLW-0020] 2 constraints in ... match nothing``
+no output delay on res_data            ``[ERROR FLW-0021] 144 unconstrained endpoints, first res_data[0]``
+one flop's D pin disconnected          ``[ERROR FLW-0021] 1 unconstrained endpoints, first core/cost/...``
+coefficient buffer A turned to R180    ``[ERROR FLW-0023] macro coef_buffer/copy_a is turned to R180; ...``
+coefficient buffer A moved off core    ``[ERROR FLW-0024] macro coef_buffer/copy_a lies outside the core``
+one cell's VDD pin disconnected        ``[ERROR FLW-0028] 1 supply pins are not connected``
+kernel store A turned to R0 (fault)    ``FAIL core/kernel_store/store_a is R0, not MY``
+                                       ``FAIL no blockage in front of the pins of core/kernel_store/store_a``
+=====================================  ======================================================================
