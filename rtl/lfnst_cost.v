@@ -82,44 +82,67 @@ module lfnst_cost #(
   end
 
   // STAGE 2: LAMBDA PRODUCT
-  reg [33:0] product_sum_s2_q;
-  reg [33:0] product_carry_s2_q;
+  // lambda is recoded from its pass register and multiplies the sum and carry rows
+  // of the rate, so that no carry-propagate add precedes the product. The two rows
+  // add up to the rate exactly, as every addend is positive and the rate stays
+  // below 2^16. Four rows are kept, and the last two levels follow in stage 3.
+  reg [4*34-1:0] product_rows_s2_q;
 
-  wire [15:0]      rate = rate_sum_s1_q + rate_carry_s1_q;
-  wire [10*34-1:0] product_rows;
-  wire [33:0]      product_sum;
-  wire [33:0]      product_carry;
+  wire [11*34-1:0] sum_rows;
+  wire [11*34-1:0] carry_rows;
+  wire [4*34-1:0]  product_reduced;
 
   lfnst_booth #(
-    .MULTIPLIER_WIDTH(18),
-    .MULTIPLICAND_WIDTH(19),
+    .MULTIPLIER_WIDTH(20),
+    .MULTIPLICAND_WIDTH(17),
     .WIDTH(34)
-  ) product_booth (
-    .multiplier({2'b00, rate}),
-    .multiplicand({1'b0, lambda}),
+  ) sum_booth (
+    .multiplier({2'b00, lambda}),
+    .multiplicand({1'b0, rate_sum_s1_q}),
     .negate(1'b0),
-    .rows(product_rows)
+    .rows(sum_rows)
+  );
+
+  lfnst_booth #(
+    .MULTIPLIER_WIDTH(20),
+    .MULTIPLICAND_WIDTH(17),
+    .WIDTH(34)
+  ) carry_booth (
+    .multiplier({2'b00, lambda}),
+    .multiplicand({1'b0, rate_carry_s1_q}),
+    .negate(1'b0),
+    .rows(carry_rows)
   );
 
   lfnst_csa_tree #(
     .WIDTH(34),
-    .COUNT(10)
+    .COUNT(22),
+    .ROWS(4)
   ) product_tree (
-    .operands(product_rows),
-    .reduced({product_carry, product_sum})
+    .operands({carry_rows, sum_rows}),
+    .reduced(product_reduced)
   );
 
   always @(posedge clk) begin
-    if (product_load) begin
-      product_sum_s2_q <= product_sum;
-      product_carry_s2_q <= product_carry;
-    end
+    if (product_load)
+      product_rows_s2_q <= product_reduced;
   end
 
   // STAGE 3: RATE TERM
   reg [38:0] rate_term_s3_q;
 
-  wire [33:0] product = product_sum_s2_q + product_carry_s2_q;
+  wire [33:0] product_sum;
+  wire [33:0] product_carry;
+
+  lfnst_csa_tree #(
+    .WIDTH(34),
+    .COUNT(4)
+  ) product_final (
+    .operands(product_rows_s2_q),
+    .reduced({product_carry, product_sum})
+  );
+
+  wire [33:0] product = product_sum + product_carry;
   wire [48:0] shifted = {15'd0, product} << lambda_shift;
 
   always @(posedge clk) begin
