@@ -79,20 +79,18 @@ module lfnst_quant #(
       end
 
       // STAGE 2: SCALE PRODUCT
-      // |y| QS is formed as (y ^ sign) QS + QS for negative y.
-      reg [29:0] product_sum_s2_q;
-      reg [29:0] product_carry_s2_q;
-      reg        negative_s2_q;
-      reg        zero_s2_q;
-      reg [8:0]  offset_s2_q;
+      // |y| QS is formed as y QS with every digit negated for negative y, which needs
+      // no magnitude ahead of the rows. Three rows are kept, and the last compressor
+      // level follows in stage 3.
+      reg [3*30-1:0] product_rows_s2_q;
+      reg            negative_s2_q;
+      reg            zero_s2_q;
+      reg [8:0]      offset_s2_q;
 
       wire [15:0] value = unit_rows[block];
       wire        negative = value[15];
-      wire [14:0] magnitude = value[14:0] ^ {15{negative}};
-      wire [29:0] correction = negative ? {15'd0, scale} : 30'd0;
       wire [9*30-1:0] scale_rows;
-      wire [29:0] scale_sum;
-      wire [29:0] scale_carry;
+      wire [3*30-1:0] scale_reduced;
 
       lfnst_booth #(
         .MULTIPLIER_WIDTH(16),
@@ -100,22 +98,22 @@ module lfnst_quant #(
         .WIDTH(30)
       ) scale_booth (
         .multiplier({1'b0, scale}),
-        .multiplicand({1'b0, magnitude}),
-        .negate(1'b0),
+        .multiplicand(value),
+        .negate(negative),
         .rows(scale_rows)
       );
 
       lfnst_csa_tree #(
         .WIDTH(30),
-        .COUNT(10)
+        .COUNT(9),
+        .ROWS(3)
       ) scale_tree (
-        .operands({correction, scale_rows}),
-        .reduced({scale_carry, scale_sum})
+        .operands(scale_rows),
+        .reduced(scale_reduced)
       );
 
       always @(posedge clk) begin
-        product_sum_s2_q <= scale_sum;
-        product_carry_s2_q <= scale_carry;
+        product_rows_s2_q <= scale_reduced;
         negative_s2_q <= negative;
         zero_s2_q <= eight & block[GROUP_BITS];
         offset_s2_q <= unit_offsets[block];
@@ -127,7 +125,18 @@ module lfnst_quant #(
       reg        zero_s3_q;
       reg [8:0]  offset_s3_q;
 
-      wire [29:0] product = product_sum_s2_q + product_carry_s2_q;
+      wire [29:0] product_sum;
+      wire [29:0] product_carry;
+
+      lfnst_csa_tree #(
+        .WIDTH(30),
+        .COUNT(3)
+      ) scale_final (
+        .operands(product_rows_s2_q),
+        .reduced({product_carry, product_sum})
+      );
+
+      wire [29:0] product = product_sum + product_carry;
 
       always @(posedge clk) begin
         scaled_s3_q <= product >> scale_shift;
