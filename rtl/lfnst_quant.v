@@ -147,7 +147,9 @@ module lfnst_quant #(
 
       // STAGE 4: OFFSET, LIMIT AND DEQUANTIZATION ROWS
       // The offset carry into bit 9 enters the dequantization product as one more row,
-      // so the level increment stays off the product path.
+      // so the level increment stays off the product path. A base of 7fff with a carry
+      // keeps 7fff as multiplier and only loses the increment, so the multiplier does
+      // not wait for the carry.
       reg [3*23-1:0] dequant_rows_s4_q;
       reg [14:0]     level_s4_q;
       reg            negative_s4_q;
@@ -155,8 +157,9 @@ module lfnst_quant #(
       wire [9:0]  offset_total = {1'b0, scaled_s3_q[8:0]} + {1'b0, offset_s3_q};
       wire        offset_carry = offset_total[9];
       wire [20:0] level_base = scaled_s3_q[29:9];
-      wire        limit = (level_base[20:15] != 6'd0) | ((level_base[14:0] == 15'h7fff) & offset_carry);
-      wire [14:0] multiplier = zero_s3_q ? 15'd0 : (limit ? 15'h7fff : level_base[14:0]);
+      wire        limit_base = level_base[20:15] != 6'd0;
+      wire        limit = limit_base | ((level_base[14:0] == 15'h7fff) & offset_carry);
+      wire [14:0] multiplier = zero_s3_q ? 15'd0 : (limit_base ? 15'h7fff : level_base[14:0]);
       wire        increment = ~zero_s3_q & ~limit & offset_carry;
       wire [14:0] level_value = multiplier + {14'd0, increment};
 
