@@ -76,15 +76,15 @@ module lfnst_inv_array #(
   endgenerate
 
   // TREE
-  // The products are reduced to four rows here; the accumulator adds the last levels.
-  reg [4*WIDTH-1:0] tree_rows_s1_q;
+  // The products are reduced to five rows here; the accumulator adds the last levels.
+  reg [5*WIDTH-1:0] tree_rows_s1_q;
 
-  wire [4*WIDTH-1:0] tree_rows;
+  wire [5*WIDTH-1:0] tree_rows;
 
   lfnst_csa_tree #(
     .WIDTH(WIDTH),
     .COUNT(LANES*5),
-    .ROWS(4)
+    .ROWS(5)
   ) tree (
     .operands(product_rows),
     .reduced(tree_rows)
@@ -106,7 +106,7 @@ module lfnst_inv_array #(
 
   lfnst_csa_tree #(
     .WIDTH(WIDTH),
-    .COUNT(6)
+    .COUNT(7)
   ) accumulator (
     .operands({feedback_carry, feedback_sum, tree_rows_s1_q}),
     .reduced({next_carry, next_sum})
