@@ -252,7 +252,7 @@ module lfnst_core #(
   );
 
   // QUANTIZER
-  wire [LANES/2*17-1:0] dequant_value;
+  wire [LANES/2*16-1:0] dequant_value;
   wire [LANES/2*4-1:0]  level_class;
 
   lfnst_quant #(

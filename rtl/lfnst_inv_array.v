@@ -8,7 +8,7 @@ module lfnst_inv_array #(
   input  [127:0]               kernel_word,
   input  [GROUP_BITS-1:0]      select_group,     // kernel bytes taken into the array register
   input  [64/LANES-1:0]        dequant_enable,   // one register group per bank and block of LANES/2 rows
-  input  [LANES/2*17-1:0]      dequant_value,
+  input  [LANES/2*16-1:0]      dequant_value,
   input                        tree_bank,
   input  [GROUP_BITS-1:0]      tree_group,
   input                        acc_first,        // stage 1 holds the first row group of an output
@@ -29,7 +29,7 @@ module lfnst_inv_array #(
   // DEQUANTIZED-VALUE BANKS
   localparam BLOCKS = 2 * GROUPS;
 
-  wire [LANES/2*17-1:0] dequant_block [0:2*BLOCKS-1];
+  wire [LANES/2*16-1:0] dequant_block [0:2*BLOCKS-1];
 
   genvar entry;
   genvar lane;
@@ -37,7 +37,7 @@ module lfnst_inv_array #(
   generate
     for (entry = 0; entry < 2 * BLOCKS; entry = entry + 1) begin : banks
       wire gated_clk;
-      reg [LANES/2*17-1:0] value_q;
+      reg [LANES/2*16-1:0] value_q;
 
       lfnst_clock_gate gate (
         .clk(clk),
@@ -55,21 +55,19 @@ module lfnst_inv_array #(
   endgenerate
 
   // PRODUCT ROWS
-  wire [LANES*17-1:0] stationary = {dequant_block[{tree_bank, tree_group, 1'b1}], dequant_block[{tree_bank, tree_group, 1'b0}]};
+  wire [LANES*16-1:0] stationary = {dequant_block[{tree_bank, tree_group, 1'b1}], dequant_block[{tree_bank, tree_group, 1'b0}]};
   wire [LANES*5*WIDTH-1:0] product_rows;
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
-      wire [16:0] value = stationary[lane*17 +: 17];
-
       lfnst_booth #(
         .MULTIPLIER_WIDTH(8),
-        .MULTIPLICAND_WIDTH(17),
+        .MULTIPLICAND_WIDTH(16),
         .WIDTH(WIDTH)
       ) booth (
         .multiplier(kernel_q[lane*8 +: 8]),
-        .multiplicand({1'b0, value[15:0]}),
-        .negate(value[16]),
+        .multiplicand(stationary[lane*16 +: 16]),
+        .negate(1'b0),
         .rows(product_rows[lane*5*WIDTH +: 5*WIDTH])
       );
     end

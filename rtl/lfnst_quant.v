@@ -18,7 +18,7 @@ module lfnst_quant #(
   input  [7:0]                 round_positive,   // 2^(-e-1) when e < 0
   input  [7:0]                 round_negative,   // 2^(-e-1) - 1 when e < 0
   input  [143:0]               offsets,
-  output [LANES/2*17-1:0]      dequant_value,    // sign and magnitude, from stage 6
+  output [LANES/2*16-1:0]      dequant_value,    // two's complement, from stage 6
   output [127:0]               level_word,       // eight levels of one result beat
   output [LANES/2*4-1:0]       level_class
 );
@@ -229,7 +229,7 @@ module lfnst_quant #(
       wire saturate = negative_s5_q ? saturate_negative : saturate_positive;
       wire [15:0] limited = saturate ? (negative_s5_q ? 16'h8000 : 16'h7fff) : dequant_s5_q[15:0];
 
-      assign dequant_value[unit*17 +: 17] = {negative_s5_q, limited};
+      assign dequant_value[unit*16 +: 16] = negative_s5_q ? 16'd0 - limited : limited;
 
       always @(posedge clk) begin
         level_s6_q <= negative_s5_q ? -{1'b0, level_s5_q} : {1'b0, level_s5_q};
