@@ -100,7 +100,7 @@ module lfnst_core #(
   wire [2:0]            recon_position;
   wire                  rate_valid;
   wire                  rate_first;
-  wire [GROUP_BITS:0]   rate_block;
+  wire [2*GROUPS-1:0]   rate_select;
   wire                  product_load;
   wire [17:0]           lambda;
   wire                  term_load;
@@ -175,7 +175,7 @@ module lfnst_core #(
     .recon_position(recon_position),
     .rate_valid(rate_valid),
     .rate_first(rate_first),
-    .rate_block(rate_block),
+    .rate_select(rate_select),
     .product_load(product_load),
     .lambda(lambda),
     .term_load(term_load),
@@ -253,7 +253,7 @@ module lfnst_core #(
 
   // QUANTIZER
   wire [LANES/2*16-1:0] dequant_value;
-  wire [LANES/2*4-1:0]  level_class;
+  wire [LANES/2*16-1:0] level_class;
 
   lfnst_quant #(
     .LANES(LANES)
@@ -328,8 +328,7 @@ module lfnst_core #(
     .level_class(level_class),
     .rate_valid(rate_valid),
     .rate_first(rate_first),
-    .rate_block(rate_block),
-    .eight(eight),
+    .rate_select(rate_select),
     .rate_table(rate_table),
     .product_load(product_load),
     .lambda(lambda),

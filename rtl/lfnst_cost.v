@@ -1,17 +1,15 @@
 // Rate lookup, lambda product, cost and the three-way decision.
 module lfnst_cost #(
-  parameter LANES = 8,
-  parameter GROUP_BITS = (LANES == 8) ? 1 : 2
+  parameter LANES = 8
 ) (
   input                        clk,
   input                        reset,
 
   // rate of one kernel
-  input  [LANES/2*4-1:0]       level_class,
+  input  [LANES/2*16-1:0]      level_class,      // one-hot
   input                        rate_valid,
   input                        rate_first,
-  input  [GROUP_BITS:0]        rate_block,       // block of LANES/2 rows
-  input                        eight,
+  input  [2*16/LANES-1:0]      rate_select,      // one-hot block of LANES/2 rows
   input  [3071:0]              rate_table,
   input                        product_load,
   input  [17:0]                lambda,
@@ -52,9 +50,18 @@ module lfnst_cost #(
         end
       end
 
-      wire [11:0] entry = candidates[{rate_block, level_class[unit*4 +: 4]}];
-      wire        dropped = eight & rate_block[GROUP_BITS];
-      assign rates[unit*16 +: 16] = dropped ? 16'd0 : {4'd0, entry};
+      // Both selects are one-hot registers, so the lookup is one AND-OR level of
+      // entries. A dropped row has no select and gives zero.
+      reg [11:0] entry;
+      integer    index;
+
+      always @(*) begin
+        entry = 12'd0;
+        for (index = 0; index < 16*BLOCKS; index = index + 1)
+          entry = entry | (candidates[index] & {12{rate_select[index/16] & level_class[unit*16 + index%16]}});
+      end
+
+      assign rates[unit*16 +: 16] = {4'd0, entry};
     end
   endgenerate
 

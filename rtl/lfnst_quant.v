@@ -20,7 +20,7 @@ module lfnst_quant #(
   input  [143:0]               offsets,
   output [LANES/2*16-1:0]      dequant_value,    // two's complement, from stage 6
   output [127:0]               level_word,       // eight levels of one result beat
-  output [LANES/2*4-1:0]       level_class
+  output [LANES/2*16-1:0]      level_class       // one-hot min(|l|, 15)
 );
 
   localparam GROUPS = 16 / LANES;
@@ -221,7 +221,7 @@ module lfnst_quant #(
 
       // STAGE 6: SATURATION AND SIGNED LEVEL
       reg [15:0] level_s6_q;
-      reg [3:0]  class_s6_q;
+      reg [15:0] class_s6_q;
 
       wire dequant_high = dequant_s5_q[32:16] != 17'd0;
       wire saturate_positive = dequant_high | dequant_s5_q[15];
@@ -233,11 +233,17 @@ module lfnst_quant #(
 
       always @(posedge clk) begin
         level_s6_q <= negative_s5_q ? -{1'b0, level_s5_q} : {1'b0, level_s5_q};
-        class_s6_q <= (level_s5_q > 15'd15) ? 4'd15 : level_s5_q[3:0];
+      end
+
+      // The rate class leaves as a one-hot select for the rate lookup.
+      for (index = 0; index < 16; index = index + 1) begin : classes
+        always @(posedge clk) begin
+          class_s6_q[index] <= (index == 15) ? (level_s5_q >= 15'd15) : (level_s5_q == index);
+        end
       end
 
       assign level[unit*16 +: 16] = level_s6_q;
-      assign level_class[unit*4 +: 4] = class_s6_q;
+      assign level_class[unit*16 +: 16] = class_s6_q;
     end
   endgenerate
 

@@ -78,7 +78,7 @@ module lfnst_sequencer #(
   // rate and cost
   output                       rate_valid,
   output                       rate_first,
-  output [GROUP_BITS:0]        rate_block,
+  output [2*16/LANES-1:0]      rate_select,      // one-hot table row, none for dropped rows
   output                       product_load,
   output [17:0]                lambda,
   output                       term_load,
@@ -570,10 +570,24 @@ module lfnst_sequencer #(
 
   assign rate_valid = level_valid;
   assign rate_first = level_block == {(GROUP_BITS+1){1'b0}};
-  assign rate_block = level_block;
   assign product_load = serial_valid_line_q[LEVEL_WRITE+1] & (serial_block_line_q[LEVEL_WRITE+1] == LAST_BLOCK);
   assign term_load = serial_valid_line_q[LEVEL_WRITE+2] & (serial_block_line_q[LEVEL_WRITE+2] == LAST_BLOCK);
 
+  // The table row is decoded a cycle ahead into its own register, so that the
+  // rate lookup starts from a one-hot select.
+  reg [BLOCKS-1:0]   rate_select_q;
+
+  wire [GROUP_BITS:0] rate_block_next = serial_block_line_q[LEVEL_WRITE-1];
+
+  generate
+    for (bank = 0; bank < BLOCKS; bank = bank + 1) begin : rate_rows
+      always @(posedge clk) begin
+        rate_select_q[bank] <= (rate_block_next == bank) & ~(pass_eight_q & rate_block_next[GROUP_BITS]);
+      end
+    end
+  endgenerate
+
+  assign rate_select = rate_select_q;
   // A level word is complete with every GROUPS-th block
   wire       level_write = level_valid & (level_block[GROUP_BITS-1:0] == LAST_TICK);
   wire       level_beat = level_block[GROUP_BITS];
