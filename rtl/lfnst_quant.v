@@ -18,9 +18,9 @@ module lfnst_quant #(
   input  [7:0]                 round_positive,   // 2^(-e-1) when e < 0
   input  [7:0]                 round_negative,   // 2^(-e-1) - 1 when e < 0
   input  [143:0]               offsets,
-  output [LANES/2*17-1:0]      dequant_value,    // sign and magnitude, from stage 6
+  output [LANES/2*16-1:0]      dequant_value,    // two's complement, from stage 6
   output [127:0]               level_word,       // eight levels of one result beat
-  output [LANES/2*4-1:0]       level_class
+  output [LANES/2*16-1:0]      level_class       // one-hot min(|l|, 15)
 );
 
   localparam GROUPS = 16 / LANES;
@@ -79,20 +79,18 @@ module lfnst_quant #(
       end
 
       // STAGE 2: SCALE PRODUCT
-      // |y| QS is formed as (y ^ sign) QS + QS for negative y.
-      reg [29:0] product_sum_s2_q;
-      reg [29:0] product_carry_s2_q;
-      reg        negative_s2_q;
-      reg        zero_s2_q;
-      reg [8:0]  offset_s2_q;
+      // |y| QS is formed as y QS with every digit negated for negative y, which needs
+      // no magnitude ahead of the rows. Three rows are kept, and the last compressor
+      // level follows in stage 3.
+      reg [3*30-1:0] product_rows_s2_q;
+      reg            negative_s2_q;
+      reg            zero_s2_q;
+      reg [8:0]      offset_s2_q;
 
       wire [15:0] value = unit_rows[block];
       wire        negative = value[15];
-      wire [14:0] magnitude = value[14:0] ^ {15{negative}};
-      wire [29:0] correction = negative ? {15'd0, scale} : 30'd0;
       wire [9*30-1:0] scale_rows;
-      wire [29:0] scale_sum;
-      wire [29:0] scale_carry;
+      wire [3*30-1:0] scale_reduced;
 
       lfnst_booth #(
         .MULTIPLIER_WIDTH(16),
@@ -100,22 +98,22 @@ module lfnst_quant #(
         .WIDTH(30)
       ) scale_booth (
         .multiplier({1'b0, scale}),
-        .multiplicand({1'b0, magnitude}),
-        .negate(1'b0),
+        .multiplicand(value),
+        .negate(negative),
         .rows(scale_rows)
       );
 
       lfnst_csa_tree #(
         .WIDTH(30),
-        .COUNT(10)
+        .COUNT(9),
+        .ROWS(3)
       ) scale_tree (
-        .operands({correction, scale_rows}),
-        .reduced({scale_carry, scale_sum})
+        .operands(scale_rows),
+        .reduced(scale_reduced)
       );
 
       always @(posedge clk) begin
-        product_sum_s2_q <= scale_sum;
-        product_carry_s2_q <= scale_carry;
+        product_rows_s2_q <= scale_reduced;
         negative_s2_q <= negative;
         zero_s2_q <= eight & block[GROUP_BITS];
         offset_s2_q <= unit_offsets[block];
@@ -127,7 +125,18 @@ module lfnst_quant #(
       reg        zero_s3_q;
       reg [8:0]  offset_s3_q;
 
-      wire [29:0] product = product_sum_s2_q + product_carry_s2_q;
+      wire [29:0] product_sum;
+      wire [29:0] product_carry;
+
+      lfnst_csa_tree #(
+        .WIDTH(30),
+        .COUNT(3)
+      ) scale_final (
+        .operands(product_rows_s2_q),
+        .reduced({product_carry, product_sum})
+      );
+
+      wire [29:0] product = product_sum + product_carry;
 
       always @(posedge clk) begin
         scaled_s3_q <= product >> scale_shift;
@@ -138,7 +147,9 @@ module lfnst_quant #(
 
       // STAGE 4: OFFSET, LIMIT AND DEQUANTIZATION ROWS
       // The offset carry into bit 9 enters the dequantization product as one more row,
-      // so the level increment stays off the product path.
+      // so the level increment stays off the product path. A base of 7fff with a carry
+      // keeps 7fff as multiplier and only loses the increment, so the multiplier does
+      // not wait for the carry.
       reg [3*23-1:0] dequant_rows_s4_q;
       reg [14:0]     level_s4_q;
       reg            negative_s4_q;
@@ -146,8 +157,9 @@ module lfnst_quant #(
       wire [9:0]  offset_total = {1'b0, scaled_s3_q[8:0]} + {1'b0, offset_s3_q};
       wire        offset_carry = offset_total[9];
       wire [20:0] level_base = scaled_s3_q[29:9];
-      wire        limit = (level_base[20:15] != 6'd0) | ((level_base[14:0] == 15'h7fff) & offset_carry);
-      wire [14:0] multiplier = zero_s3_q ? 15'd0 : (limit ? 15'h7fff : level_base[14:0]);
+      wire        limit_base = level_base[20:15] != 6'd0;
+      wire        limit = limit_base | ((level_base[14:0] == 15'h7fff) & offset_carry);
+      wire [14:0] multiplier = zero_s3_q ? 15'd0 : (limit_base ? 15'h7fff : level_base[14:0]);
       wire        increment = ~zero_s3_q & ~limit & offset_carry;
       wire [14:0] level_value = multiplier + {14'd0, increment};
 
@@ -209,7 +221,7 @@ module lfnst_quant #(
 
       // STAGE 6: SATURATION AND SIGNED LEVEL
       reg [15:0] level_s6_q;
-      reg [3:0]  class_s6_q;
+      reg [15:0] class_s6_q;
 
       wire dequant_high = dequant_s5_q[32:16] != 17'd0;
       wire saturate_positive = dequant_high | dequant_s5_q[15];
@@ -217,15 +229,21 @@ module lfnst_quant #(
       wire saturate = negative_s5_q ? saturate_negative : saturate_positive;
       wire [15:0] limited = saturate ? (negative_s5_q ? 16'h8000 : 16'h7fff) : dequant_s5_q[15:0];
 
-      assign dequant_value[unit*17 +: 17] = {negative_s5_q, limited};
+      assign dequant_value[unit*16 +: 16] = negative_s5_q ? 16'd0 - limited : limited;
 
       always @(posedge clk) begin
         level_s6_q <= negative_s5_q ? -{1'b0, level_s5_q} : {1'b0, level_s5_q};
-        class_s6_q <= (level_s5_q > 15'd15) ? 4'd15 : level_s5_q[3:0];
+      end
+
+      // The rate class leaves as a one-hot select for the rate lookup.
+      for (index = 0; index < 16; index = index + 1) begin : classes
+        always @(posedge clk) begin
+          class_s6_q[index] <= (index == 15) ? (level_s5_q >= 15'd15) : (level_s5_q == index);
+        end
       end
 
       assign level[unit*16 +: 16] = level_s6_q;
-      assign level_class[unit*4 +: 4] = class_s6_q;
+      assign level_class[unit*16 +: 16] = class_s6_q;
     end
   endgenerate
 
