@@ -88,7 +88,8 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # TESTS
-# `make ci` is the test command that CI runs.
+# `make -j 2 ci` is the test command that CI runs. The bench checks and the
+# flow run side by side.
 .PHONY: ci model-test bench-check
 
 model-test:
@@ -99,7 +100,7 @@ model-test:
 bench-check:
 	signoff run signoff/lfnst.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
-ci: model-test bench-check ci-flow early check-floorplan
+ci: model-test xprop bench-check ci-flow early check-floorplan
 
 # FOUR-STATE AND SCAN SIMULATIONS
 # Both read the kit's cell models from the platform in place. XPROP_RTL and

@@ -83,3 +83,10 @@ build = "openroad -no_init -exit tests/scan/cut_scan_enable.tcl"
 command = "make scan-sim"
 says = "SCAN FAIL"
 needs = ["build/flow/detail.odb", "build/flow/scan_chains.txt"]
+
+# The bench's kernel-store slot assertion must fire when the inverse pass
+# reads on even cycles.
+[[fault]]
+name = "even_inverse_delay"
+patch = "tests/faults/even_inverse_delay.patch"
+fails = "bench"
