@@ -83,7 +83,7 @@ H0 bits  field
 =======  =====================================================
 47:0     C_off, unsigned, cost of LFNST off
 54:48    qP, 0 to 75 (76 to 127 are computed as defined)
-58:55    t, signed (-1 to 7 used)
+58:55    t, signed, -1 to 7 (-8 to -2 give undefined results)
 60:59    transform set
 61       rectangle flag r
 62       short flag (4xN block, N = 16, four coefficient beats)
