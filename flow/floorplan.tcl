@@ -120,6 +120,23 @@ foreach inst [$block getInsts] {
   $blockage setSoft
 }
 
+# The placer packs the rows beside the outer side of each kernel store to
+# over 60%, because its density bins there straddle the macro. A strip as
+# wide as the pin band is held lower on that side.
+foreach role {kernel_a kernel_b} {
+  set box [[macro_of $role] getBBox]
+  if {$role eq "kernel_a"} {
+    set to [expr {[$box xMin] / double($dbu) - $halo}]
+    set from [expr {$to - $pin_band}]
+  } else {
+    set from [expr {[$box xMax] / double($dbu) + $halo}]
+    set to [expr {$from + $pin_band}]
+  }
+  set bottom [expr {[$box yMin] / double($dbu) - $halo}]
+  set blockage [create_blockage -region [list $from $bottom $to $core_top] -max_density 60]
+  $blockage setSoft
+}
+
 # ROWS AND TAPS
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \

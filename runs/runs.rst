@@ -2,10 +2,11 @@
 Runs
 ====
 
-Every run below takes the same four-lane netlist through our own stages from the floorplan to
-detailed placement, on 8 threads. Synthesis gave 66,506 cells, of which 8,662 are flops and six are
-macros (ORFS, CORNER = WC). The floorplan is the same in all of them: a die of 197.262 x 131.490 um
-and a core of 192.942 x 127.170 um.
+Every run below takes a four-lane netlist through our own stages from the floorplan to detailed
+placement, on 8 threads. Up to place-7, synthesis gave 66,506 cells, of which 8,662 are flops and
+six are macros (ORFS, CORNER = WC), with a die of 197.262 x 131.490 um and a core of 192.942 x
+127.170 um. place-8 takes the RTL of commit e99e6a4, which synthesizes to 70,018 cells, with a die
+of 200.502 x 133.650 um and a core of 196.182 x 129.330 um.
 
 Timing is at SS with 5% OCV and 30 ps of setup uncertainty, on estimated wires with ideal clocks.
 WNS, TNS and hold are in the functional mode (scan_en held low) after detailed placement, unless
@@ -23,14 +24,15 @@ place-4  setup repair after legalization  detail   +3.1       0           +19.7 
 place-5  placer target 53%                detail   +6.5       0           +18.5      0.098     --   13,280, 54%
 place-6  placer stops at 5% overflow      detail   +2.4       0           +19.7      0.050     --   13,281, 54%
 place-7  pin bands at about 45%           detail   +2.8       0           +18.3      0.049     --   13,273, 54%
+place-8  timing RTL, kernel store strips   detail   +1.3       0           +18.0      0.050     --   13,739, 54%
 =======  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
 
-The runs were made on the RTL of commit b443089. place-7 is the flow of the commit that adds
-this table, and the earlier runs are steps towards it. Each
+place-1 to place-7 were made on the RTL of commit b443089, and place-7 is the flow of commit
+4983e0a. place-8 is the flow of the commit that adds its record. Each
 entry has a record of its own in this folder, named after the run. place.png is drawn from
-place-7 by ``make image``.
+place-8 by ``make image``.
 
 Stage times
 ===========
