@@ -35,6 +35,16 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
+# A technology file that misses its LEFs streams the wires without their
+# vias and only warns, so every via layer from V1 to V6 must hold shapes.
+PYTHON_EXE ?= python3
+VIA_LAYERS = 21 25 35 45 55 65
+VIA_CHECK = import sys, klayout.db as db; \
+  layout = db.Layout(); layout.read(sys.argv[1]); \
+  counts = {n: sum(cell.shapes(layout.layer(int(n), 0)).size() for cell in layout.each_cell()) for n in sys.argv[2:]}; \
+  print("GDS shapes on via layers", counts); \
+  sys.exit(min(counts.values()) == 0)
+
 $(call stamp,gds): | $(call stamp,finish)
 	mkdir -p $(FLOW_DIR)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -51,12 +61,13 @@ $(call stamp,gds): | $(call stamp,finish)
 	  -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	  -rd out_file=$(FLOW_DIR)/final.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log
+	$(PYTHON_EXE) -c '$(VIA_CHECK)' $(FLOW_DIR)/final.gds $(VIA_LAYERS) 2>&1 | tee -a $(FLOW_DIR)/logs/gds.log
 	rm -f $(STAMPS)/gds.*
 	touch $@
 
 # HAND-OFF VIEWS
 # Each Liberty corner is written in a session of its own.
-VIEWS_DIR = build/views
+VIEWS_DIR = $(FLOW_DIR)/views
 
 $(call stamp,views): | $(call stamp,finish)
 	mkdir -p $(FLOW_DIR)/logs $(VIEWS_DIR)

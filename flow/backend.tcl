@@ -34,8 +34,10 @@ proc read_stage {path} {
 }
 
 # CLOCK LATENCY BY GATE
-# Latency at SS of every register clock pin, grouped by the clock gate that
-# it sits behind (free for none), and of the macros' clock pins.
+# Clock arrival of every register clock pin, late at SS and early at FF,
+# grouped by the clock gate that it sits behind (free for none), with the
+# macros' clock pins and the registers on port paths. The last column is
+# the farthest pin of the group from the mean over all registers.
 proc clock_group_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -52,31 +54,96 @@ proc clock_group_of {iterm} {
   return free
 }
 
+proc port_registers {} {
+  set inputs [get_ports {cand_data[*] cand_valid res_ready}]
+  set outputs [get_ports {cand_ready res_data[*] res_valid}]
+  set names {}
+  set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+      dict set names [$inst getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+proc clock_pin_of {inst} {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set port [$pin liberty_port]
+    if {$port ne "NULL" && [get_property $port is_clock] && [get_property $pin direction] eq "input"} {
+      return $pin
+    }
+  }
+  return ""
+}
+
 proc report_clock_groups {} {
+  sta::worst_slack_cmd max
   set groups {}
+  set all {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-      set kind macros
+      set key {macros all}
     } elseif {[string match SDFH* [$master getName]]} {
-      set kind registers
+      set key [list registers [clock_group_of [$inst findITerm CLK]]]
     } elseif {[string match ICG* [$master getName]]} {
-      set kind gates
+      set key {gates all}
     } else {
       continue
     }
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      if {![get_property [$pin liberty_port] is_clock] || [get_property $pin direction] ne "input"} continue
-      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-      set group [expr {$kind eq "registers" ? [clock_group_of $iterm] : "all"}]
-      dict lappend groups "$kind $group" [get_property $pin arrival_max_rise]
+    set pin [clock_pin_of $inst]
+    if {$pin eq ""} continue
+    set times [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    dict lappend groups $key $times
+    if {[lindex $key 0] eq "registers"} {
+      dict set all [$inst getName] $times
+      dict lappend groups {registers all} $times
     }
   }
-  puts [format "%-12s %-32s %6s %8s %8s %8s" sinks behind count mean min max]
-  foreach key [lsort [dict keys $groups]] {
-    set times [dict get $groups $key]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts [format "%-12s %-32s %6d %8.1f %8.1f %8.1f" {*}$key [llength $times] $mean \
-      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  foreach name [port_registers] {
+    if {[dict exists $all $name]} {
+      dict lappend groups {ports all} [dict get $all $name]
+    }
   }
+
+  set mean {}
+  foreach column {0 1} {
+    set sum 0.0
+    dict for {name times} $all {
+      set sum [expr {$sum + [lindex $times $column]}]
+    }
+    lappend mean [expr {$sum / max(1, [dict size $all])}]
+  }
+  puts [format "%-10s %-36s %6s | %-26s | %-26s" sinks behind count \
+    "SS late mean min max off" "FF early mean min max off"]
+  foreach key [lsort [dict keys $groups]] {
+    set entries [dict get $groups $key]
+    set line [format "%-10s %-36s %6d" {*}$key [llength $entries]]
+    foreach column {0 1} {
+      set times [lmap entry $entries {lindex $entry $column}]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set center [lindex $mean $column]
+      append line [format " | %6.1f %6.1f %6.1f %5.1f" \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high \
+        [expr {max($high - $center, $center - $low)}]]
+    }
+    puts $line
+  }
+}
+
+# Fillers and taps have no logic and stay out of the netlists.
+proc physical_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
 }

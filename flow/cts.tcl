@@ -4,6 +4,39 @@ read_stage $flow_dir/detail.odb
 read_constraints flow/lfnst_flow.sdc
 set block [ord::get_db_block]
 
+# TIE CELLS
+# A tie cell that drives many pins gives its net a slew far over the limit.
+# Its pins are split by position into groups of 24, and every group after
+# the first gets a tie cell of its own at its middle.
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $loads] <= 24} continue
+  set ranked [lsort -integer -index 0 [lmap load $loads {
+    lassign [[$load getInst] getLocation] x y
+    list $x $y $load
+  }]]
+  set tie [$driver getInst]
+  for {set first 24} {$first < [llength $ranked]} {incr first 24} {
+    set group [lrange $ranked $first [expr {$first + 23}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    set name [$tie getName]_split_$first
+    set copy [odb::dbInst_create $block [$tie getMaster] $name]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block $name]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach entry $group {
+      set load [lindex $entry 2]
+      $load disconnect
+      $load connect $copy_net
+    }
+  }
+  puts "CTS tie net [$net getName] split from [llength $loads] pins"
+}
+
 # MACRO CLOCK PINS
 # The tree builder gives the SRAMs a macro tree of their own, which clocks
 # them well ahead of the registers around them. Their clock pins leave the
@@ -21,18 +54,17 @@ foreach inst [$block getInsts] {
 puts "CTS [llength $macro_clock_pins] macro clock pins held off the tree"
 
 # CLOCK TREE
-# BUFx12 in LVT throughout, with leaf clusters of at most 20 sinks within
-# 25 um. The tree builder puts the clock gates on a tree of their own, builds
-# each gate's subtree, and delays the register tree until the gated and free
-# registers meet. The gates are then clocked about 120 ps ahead of the
-# registers, which their enable paths can afford.
+# BUFx12 in LVT throughout. The tree builder puts the clock gates on a tree
+# of their own, builds each gate's subtree, and delays the register tree
+# until the gated and free registers meet. Its own sink clustering with
+# balanced levels left a third less spread at the registers than clusters
+# of 20 within 25 um.
 set_routing_layers -clock M4-M7
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 25 \
+  -balance_levels \
   -repair_clock_nets
 
 # Each macro gets a clock buffer of its own beside its clock pins. A clock
@@ -116,6 +148,73 @@ dict for {name entries} $macro_pins {
     [$net getName] [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
 }
 
+# GATED BRANCHES
+# The tree builder balances the gated branches against the free registers
+# coarsely, and some branches come out clocked well ahead of the rest. Each
+# such gate gets tree buffers in front of its clock pin, about 20 ps each at
+# SS, until its registers sit near the mean. Branches that come out late are
+# left as they are.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set arrival [get_property [clock_pin_of $inst] arrival_max_rise]
+  dict lappend arrivals [clock_group_of [$inst findITerm CLK]] $arrival
+}
+set all [concat {*}[dict values $arrivals]]
+set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set step 20.0
+dict for {gate times} $arrivals {
+  if {$gate eq "free"} continue
+  set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+  set count [expr {int($early / $step + 0.3)}]
+  if {$count < 1} continue
+  set gate_inst [$block findInst $gate]
+  lassign [$gate_inst getLocation] x y
+  regsub -all {[^A-Za-z0-9_]} $gate _ label
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [clock_pin_of $gate_inst] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_delay_${label}_$index -net_name clknet_delay_${label}_$index
+  }
+  puts [format "CTS %s branch %.1f ps ahead of the mean, %d buffers added" $gate $early $count]
+}
+
+# CLOCK FANOUT
+# The tree builder's own clusters can exceed the fanout limit of 24 that
+# the constraints set on every net. Such a tree buffer gets a twin on the
+# same input net, beside it, which takes the half of its sinks that lies
+# farther from it, so that the latency stays the same.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $loads] <= 24} continue
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] x y
+  set ranked [lsort -integer -index 0 [lmap load $loads {
+    set box [$load getBBox]
+    list [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}] $load
+  }]]
+  set moved [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_twin]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach entry $moved {
+    set load [lindex $entry 1]
+    $load disconnect
+    $load connect $twin_net
+  }
+  puts "CTS [$buffer getName] drove [llength $loads] sinks, [llength $moved] moved to its twin"
+}
+global_connect
+
 # PORT BUDGETS
 # With the tree built, the constraints are read again so that the port
 # delays count from the registers' mean clock arrival.
@@ -126,18 +225,25 @@ estimate_parasitics -placement
 # REPORTS BEFORE REPAIR
 report_cts
 report_clock_groups
+report_clock_skew -setup
+report_clock_skew -hold
 report_worst_slack -max
+report_tns -max
 report_worst_slack -min
+report_tns -min
 
 # TIMING REPAIR
 # Slew and capacitance are repaired first, on the clock tree's wires.
 # Setup is repaired at SS. Hold is repaired at SS and FF with 20 ps in hand
 # for routing and for the top's flat timing. The kit's HB delay cells are
 # freed for hold alone, since one does the work of several small buffers.
+# Hold repair gets a bound on its passes, because it can go on adding
+# buffers without gain on scan-enable pins, whose setup the flow times at
+# the functional period.
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 20 -max_passes 2500 -verbose
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # DETAILED PLACEMENT

@@ -3,17 +3,19 @@ source flow/checks.tcl
 read_stage $flow_dir/droute.odb
 
 # FILLERS
-# Plain fillers close every row. Decap cells are left out, since after
+# Plain fillers close every row, in LVT and SLVT, since a gap takes fillers
+# of its neighbours' threshold. Decap cells are left out, since after
 # routing their metal can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_supplies
 
 # The database and DEF are written before extraction, which drops the
-# router's patches.
+# router's patches. The netlist leaves out fillers and taps.
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
+write_verilog -remove_cells [physical_masters] $flow_dir/final.v
 
 # EXTRACTION
 # The kit has one set of extraction rules, so both corners read the same
@@ -34,6 +36,7 @@ foreach corner $corners {
 # REPORTS
 report_design_area
 report_cell_usage
+report_clock_groups
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency

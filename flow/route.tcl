@@ -19,13 +19,29 @@ set_global_routing_layer_adjustment M5-M7 0.15
 # GLOBAL ROUTE
 # The router's own table gives the overflow of each layer. Any overflow
 # that is left stops the flow, with the congested cells in the report.
-pin_access
+# Pin access is left to the detailed router, which computes it again in any
+# case, and which takes a quarter of an hour here.
 set congestion_report $flow_dir/reports/congestion.rpt
 if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose} message]} {
   write_db $flow_dir/route_failed.odb
   utl::error FLW 50 "global route left overflow, see $congestion_report: $message"
 }
 puts "ROUTE no overflow after global route"
+
+# CONGESTION MAP
+# The router's usage by gcell, as a table and as a picture, with a picture
+# of the placement, for judging the route before detailed routing. The heat
+# map is filled only inside the GUI, which is opened here without a display
+# on Qt's offscreen platform and closed again.
+set ::env(QT_QPA_PLATFORM) offscreen
+gui::show "
+  gui::set_display_controls {Heat Maps/Routing Congestion} visible true
+  gui::set_heatmap Routing ShowLegend 1
+  save_image -resolution 0.2 $flow_dir/reports/route_congestion.png
+  gui::dump_heatmap Routing $flow_dir/reports/route_congestion.csv
+  gui::set_display_controls {Heat Maps/Routing Congestion} visible false
+  save_image -resolution 0.2 $flow_dir/reports/route_placement.png
+" false
 
 # INCREMENTAL REPAIR
 # Wires from the global route replace the placement estimates. Slew,
@@ -49,11 +65,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical} {
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100 -verbose
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_timing -hold -hold_margin 10 -max_passes 2500 -verbose
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
-  global_route -start_incremental
+
+  # The hold buffers crowd the macro pins, where an incremental route can
+  # stop with overflow, so the whole design is routed again.
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_report
+  global_route -congestion_iterations 100 -congestion_report_file $congestion_report
   estimate_parasitics -global_routing
 }
 check_placement -verbose

@@ -9,16 +9,7 @@ file mkdir $views_dir
 write_abstract_lef -bloat_occupied_layers $views_dir/lfnst.lef
 
 # NETLIST
-# Fillers and taps have no logic and stay out of the netlist.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $views_dir/lfnst.v
+write_verilog -remove_cells [physical_masters] $views_dir/lfnst.v
 
 # CONSTRAINTS
 # The functional constraints as the routed block reads them, with the port

@@ -41,6 +41,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches eight chains after placement; the RTL ties scan_out low"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["res_data[143]"]
+reason = "bit 143 of every result beat is reserved and sent as 0"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -49,13 +55,6 @@ modes = ["func"]
 stages = 2
 reason = "rst_n is asynchronous to clk and enters the two-flop reset synchronizer"
 
-# In shift the scan enable selects the synchronizer's scan inputs, so rst_n
-# reaches no register there.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "shift mode holds scan_en high, which takes the first stage's scan input in place of rst_n"
 
 # FAULTS
 # The floorplan check must catch a kernel store whose pins face away from
