@@ -253,7 +253,7 @@ module lfnst_core #(
 
   // QUANTIZER
   wire [LANES/2*16-1:0] dequant_value;
-  wire [LANES/2*16-1:0] level_class;
+  wire [191:0]          rate_entries;
 
   lfnst_quant #(
     .LANES(LANES)
@@ -273,9 +273,10 @@ module lfnst_core #(
     .round_positive(round_positive),
     .round_negative(round_negative),
     .offsets(offsets),
+    .rate_table(rate_table),
     .dequant_value(dequant_value),
     .level_word(level_word),
-    .level_class(level_class)
+    .rate_entries(rate_entries)
   );
 
   // INVERSE ARRAY AND DISTORTION
@@ -325,11 +326,10 @@ module lfnst_core #(
   ) cost (
     .clk(clk),
     .reset(reset),
-    .level_class(level_class),
+    .rate_entries(rate_entries),
     .rate_valid(rate_valid),
     .rate_first(rate_first),
     .rate_select(rate_select),
-    .rate_table(rate_table),
     .product_load(product_load),
     .lambda(lambda),
     .term_load(term_load),

@@ -1,4 +1,4 @@
-// Rate lookup, lambda product, cost and the three-way decision.
+// Rate sum, lambda product, cost and the three-way decision.
 module lfnst_cost #(
   parameter LANES = 8
 ) (
@@ -6,11 +6,10 @@ module lfnst_cost #(
   input                        reset,
 
   // rate of one kernel
-  input  [LANES/2*16-1:0]      level_class,      // one-hot
+  input  [191:0]               rate_entries,     // per unit and block, from the quantizer
   input                        rate_valid,
   input                        rate_first,
   input  [2*16/LANES-1:0]      rate_select,      // one-hot block of LANES/2 rows
-  input  [3071:0]              rate_table,
   input                        product_load,
   input  [17:0]                lambda,
   input                        term_load,
@@ -30,35 +29,25 @@ module lfnst_cost #(
 
   localparam GROUPS = 16 / LANES;
 
-  // STAGE 1: RATE LOOKUP AND SUM
+  // STAGE 1: ROW SELECT AND RATE SUM
   localparam UNITS = LANES / 2;
   localparam BLOCKS = 2 * GROUPS;
 
   wire [UNITS*16-1:0] rates;
 
   genvar unit;
-  genvar block;
-  genvar column;
 
   generate
     for (unit = 0; unit < UNITS; unit = unit + 1) begin : units
-      wire [11:0] candidates [0:16*BLOCKS-1];
 
-      for (block = 0; block < BLOCKS; block = block + 1) begin : rows
-        for (column = 0; column < 16; column = column + 1) begin : entries
-          assign candidates[block*16 + column] = rate_table[((block*UNITS + unit)*16 + column)*12 +: 12];
-        end
-      end
-
-      // Both selects are one-hot registers, so the lookup is one AND-OR level of
-      // entries. A dropped row has no select and gives zero.
+      // The row select is one-hot and a dropped row has none, so it gives zero.
       reg [11:0] entry;
       integer    index;
 
       always @(*) begin
         entry = 12'd0;
-        for (index = 0; index < 16*BLOCKS; index = index + 1)
-          entry = entry | (candidates[index] & {12{rate_select[index/16] & level_class[unit*16 + index%16]}});
+        for (index = 0; index < BLOCKS; index = index + 1)
+          entry = entry | (rate_entries[(unit*BLOCKS + index)*12 +: 12] & {12{rate_select[index]}});
       end
 
       assign rates[unit*16 +: 16] = {4'd0, entry};

@@ -18,9 +18,10 @@ module lfnst_quant #(
   input  [7:0]                 round_positive,   // 2^(-e-1) when e < 0
   input  [7:0]                 round_negative,   // 2^(-e-1) - 1 when e < 0
   input  [143:0]               offsets,
+  input  [3071:0]              rate_table,
   output [LANES/2*16-1:0]      dequant_value,    // two's complement, from stage 6
   output [127:0]               level_word,       // eight levels of one result beat
-  output [LANES/2*16-1:0]      level_class       // one-hot min(|l|, 15)
+  output [191:0]               rate_entries      // per unit and block, the entry of its level class
 );
 
   localparam GROUPS = 16 / LANES;
@@ -219,9 +220,9 @@ module lfnst_quant #(
         negative_s5_q <= negative_s4_q;
       end
 
-      // STAGE 6: SATURATION AND SIGNED LEVEL
-      reg [15:0] level_s6_q;
-      reg [15:0] class_s6_q;
+      // STAGE 6: SATURATION, SIGNED LEVEL AND RATE ENTRIES
+      reg [15:0]          level_s6_q;
+      reg [BLOCKS*12-1:0] rate_entries_s6_q;
 
       wire dequant_high = dequant_s5_q[32:16] != 17'd0;
       wire saturate_positive = dequant_high | dequant_s5_q[15];
@@ -231,19 +232,33 @@ module lfnst_quant #(
 
       assign dequant_value[unit*16 +: 16] = negative_s5_q ? 16'd0 - limited : limited;
 
-      always @(posedge clk) begin
-        level_s6_q <= negative_s5_q ? -{1'b0, level_s5_q} : {1'b0, level_s5_q};
+      // Every table row of the unit is read at the level's class, and the cost unit
+      // picks the row. Splitting the lookup there balances this stage against the
+      // rate sum.
+      wire [15:0] level_class;
+
+      for (index = 0; index < 16; index = index + 1) begin : classes
+        assign level_class[index] = (index == 15) ? (level_s5_q >= 15'd15) : (level_s5_q == index);
       end
 
-      // The rate class leaves as a one-hot select for the rate lookup.
-      for (index = 0; index < 16; index = index + 1) begin : classes
-        always @(posedge clk) begin
-          class_s6_q[index] <= (index == 15) ? (level_s5_q >= 15'd15) : (level_s5_q == index);
-        end
+      reg [BLOCKS*12-1:0] row_entries;
+      integer             row;
+      integer             column;
+
+      always @(*) begin
+        row_entries = {BLOCKS*12{1'b0}};
+        for (row = 0; row < BLOCKS; row = row + 1)
+          for (column = 0; column < 16; column = column + 1)
+            row_entries[row*12 +: 12] = row_entries[row*12 +: 12] | (rate_table[((row*UNITS + unit)*16 + column)*12 +: 12] & {12{level_class[column]}});
+      end
+
+      always @(posedge clk) begin
+        level_s6_q <= negative_s5_q ? -{1'b0, level_s5_q} : {1'b0, level_s5_q};
+        rate_entries_s6_q <= row_entries;
       end
 
       assign level[unit*16 +: 16] = level_s6_q;
-      assign level_class[unit*16 +: 16] = class_s6_q;
+      assign rate_entries[unit*BLOCKS*12 +: BLOCKS*12] = rate_entries_s6_q;
     end
   endgenerate
 
