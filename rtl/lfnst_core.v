@@ -78,6 +78,7 @@ module lfnst_core #(
   wire [GROUP_BITS-1:0] quant_group;
   wire [GROUPS-1:0]     hold_enable;
   wire [GROUP_BITS:0]   quant_block;
+  wire [2*GROUPS-1:0]   quant_select;
   wire                  eight;
   wire [14:0]           scale;
   wire [5:0]            scale_shift;
@@ -153,6 +154,7 @@ module lfnst_core #(
     .quant_group(quant_group),
     .hold_enable(hold_enable),
     .quant_block(quant_block),
+    .quant_select(quant_select),
     .eight(eight),
     .scale(scale),
     .scale_shift(scale_shift),
@@ -264,6 +266,7 @@ module lfnst_core #(
     .acc_carry(acc_carry),
     .hold_enable(hold_enable),
     .block(quant_block),
+    .block_select(quant_select),
     .eight(eight),
     .scale(scale),
     .scale_shift(scale_shift),

@@ -9,6 +9,7 @@ module lfnst_quant #(
   input  [LANES*29-1:0]        acc_carry,
   input  [16/LANES-1:0]        hold_enable,      // row group taken from the accumulators
   input  [GROUP_BITS:0]        block,            // block of LANES/2 rows entering stage 2
+  input  [32/LANES-1:0]        block_select,     // the same block, one-hot
   input                        eight,            // rows 8 to 15 give zero
   input  [14:0]                scale,            // QS
   input  [5:0]                 scale_shift,      // 5 + s - r, so that l = ((a QS >> shift) + f) >> 9
@@ -88,8 +89,20 @@ module lfnst_quant #(
       reg            zero_s2_q;
       reg [8:0]      offset_s2_q;
 
-      wire [15:0] value = unit_rows[block];
-      wire        negative = value[15];
+      reg [15:0] value;
+      reg [8:0]  offset;
+      integer    position;
+
+      always @(*) begin
+        value = 16'd0;
+        offset = 9'd0;
+        for (position = 0; position < BLOCKS; position = position + 1) begin
+          value = value | (unit_rows[position] & {16{block_select[position]}});
+          offset = offset | (unit_offsets[position] & {9{block_select[position]}});
+        end
+      end
+
+      wire negative = value[15];
       wire [9*30-1:0] scale_rows;
       wire [3*30-1:0] scale_reduced;
 
@@ -117,7 +130,7 @@ module lfnst_quant #(
         product_rows_s2_q <= scale_reduced;
         negative_s2_q <= negative;
         zero_s2_q <= eight & block[GROUP_BITS];
-        offset_s2_q <= unit_offsets[block];
+        offset_s2_q <= offset;
       end
 
       // STAGE 3: PRODUCT AND SHIFT

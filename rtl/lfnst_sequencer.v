@@ -50,6 +50,7 @@ module lfnst_sequencer #(
   output [GROUP_BITS-1:0]      quant_group,
   output [16/LANES-1:0]        hold_enable,
   output [GROUP_BITS:0]        quant_block,
+  output [2*16/LANES-1:0]      quant_select,     // one-hot copy of quant_block
 
   // quantizer parameters of the pass
   output                       eight,
@@ -472,6 +473,19 @@ module lfnst_sequencer #(
   end
 
   assign quant_block = serial_block_q;
+
+  // The units select their row from a one-hot copy, so that no decode of the
+  // block number precedes the scale product.
+  reg [BLOCKS-1:0] serial_select_q;
+
+  always @(posedge clk) begin
+    if (reset | serial_start)
+      serial_select_q <= {{(BLOCKS-1){1'b0}}, 1'b1};
+    else if (serial_active_q)
+      serial_select_q <= {serial_select_q[BLOCKS-2:0], serial_select_q[BLOCKS-1]};
+  end
+
+  assign quant_select = serial_select_q;
 
   reg [SERIAL_LINE:1] serial_valid_line_q;
   reg [GROUP_BITS:0]  serial_block_line_q [1:SERIAL_LINE];
