@@ -728,7 +728,37 @@ def run_extremes(stream):
                 values = [sign * magnitude * (-1 if i % 3 == 2 else 1) for i, magnitude in enumerate(magnitudes)]
                 send(m.Candidate(tset=1, qp=per * 6 + q, t=t, rect=rect, lam=rng.randrange(1 << 18), lam_shift=rng.randrange(16),
                                  coefs=identity_input(values, 48)))
+
+    # every rounding-offset bit of every position, set and clear
+    # Each |y| sits where toggling the one offset bit moves the level, so a bit
+    # lost or stuck on the way to any quantizer unit changes the result.
+    offsets = [rng.randrange(512) for _ in range(16)]
+    for load in (offsets, [offset ^ 0x1FF for offset in offsets]):
+        stream.beats(m.offset_packet(0, load, junk=[rng.getrandbits(7) for _ in load]))
+        for bit in range(9):
+            magnitudes = [None]
+            while None in magnitudes:
+                qp, t, rect = rng.randrange(76), rng.randrange(-1, 8), rng.getrandbits(1)
+                magnitudes = []
+                for offset in load:
+                    magnitudes.append(flip_input(qp, t, rect, offset, bit, rng))
+                    if magnitudes[-1] is None:
+                        break
+            values = [rng.choice((1, -1)) * magnitude for magnitude in magnitudes]
+            send(m.Candidate(short=bit % 2 == 1, tset=1, qp=qp, t=t, rect=rect, lam=rng.randrange(1 << 18),
+                             lam_shift=rng.randrange(16), coefs=identity_input(values, 16 if bit % 2 else 48)))
     stream.finish()
+
+
+def flip_input(qp, t, rect, offset, bit, rng):
+    """A |y| whose level changes when one bit of the rounding offset is toggled, or None."""
+    other = offset ^ 1 << bit
+    start = rng.randrange(1, 32000)
+    for magnitude in list(range(start, 32000)) + list(range(1, start)):
+        level = m.quantize(magnitude, qp, t, rect, offset)
+        if level < 32767 and level != m.quantize(magnitude, qp, t, rect, other):
+            return magnitude
+    return None
 
 
 def step_input(q, qp, t, rect, offset, rng):
