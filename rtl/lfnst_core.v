@@ -78,6 +78,7 @@ module lfnst_core #(
   wire [GROUP_BITS-1:0] quant_group;
   wire [GROUPS-1:0]     hold_enable;
   wire [GROUP_BITS:0]   quant_block;
+  wire [2*GROUPS-1:0]   quant_select;
   wire                  eight;
   wire [14:0]           scale;
   wire [5:0]            scale_shift;
@@ -153,6 +154,7 @@ module lfnst_core #(
     .quant_group(quant_group),
     .hold_enable(hold_enable),
     .quant_block(quant_block),
+    .quant_select(quant_select),
     .eight(eight),
     .scale(scale),
     .scale_shift(scale_shift),
@@ -253,7 +255,7 @@ module lfnst_core #(
 
   // QUANTIZER
   wire [LANES/2*16-1:0] dequant_value;
-  wire [LANES/2*16-1:0] level_class;
+  wire [191:0]          rate_entries;
 
   lfnst_quant #(
     .LANES(LANES)
@@ -264,6 +266,7 @@ module lfnst_core #(
     .acc_carry(acc_carry),
     .hold_enable(hold_enable),
     .block(quant_block),
+    .block_select(quant_select),
     .eight(eight),
     .scale(scale),
     .scale_shift(scale_shift),
@@ -273,9 +276,10 @@ module lfnst_core #(
     .round_positive(round_positive),
     .round_negative(round_negative),
     .offsets(offsets),
+    .rate_table(rate_table),
     .dequant_value(dequant_value),
     .level_word(level_word),
-    .level_class(level_class)
+    .rate_entries(rate_entries)
   );
 
   // INVERSE ARRAY AND DISTORTION
@@ -325,11 +329,10 @@ module lfnst_core #(
   ) cost (
     .clk(clk),
     .reset(reset),
-    .level_class(level_class),
+    .rate_entries(rate_entries),
     .rate_valid(rate_valid),
     .rate_first(rate_first),
     .rate_select(rate_select),
-    .rate_table(rate_table),
     .product_load(product_load),
     .lambda(lambda),
     .term_load(term_load),
