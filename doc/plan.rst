@@ -9,8 +9,9 @@ distortion plus lambda times rate and returns the cheapest of LFNST off, kernel 
 together with that kernel's levels and reconstruction. There is one engine in each of the eight
 encoder cores.
 
-The engine is hardened as one flat ASAP7 block, ``lfnst``, at 1.0 GHz at SS (0.63 V, 100 C). We
-plan about 50,000 placed standard cells and six SRAM macros. What the core sees at the ports is
+The engine is hardened as one flat ASAP7 block, ``lfnst``, at 1.0 GHz at SS (0.63 V, 100 C), with
+about 74,000 placed standard cells and six SRAM macros. The first plan of about 50,000 cells was
+corrected after the first synthesis, as the section Units explains. What the core sees at the ports is
 specified in the Sintra-LFNST interface document, and what the core must provide is in the
 Sintra-LFNST integration notes.
 
@@ -301,7 +302,9 @@ core at 54% (12,853 / 0.54)                                              23,800
 =======================================================================  =======
 
 A core of 23,800 um2 with a 2.16 um margin in a 3:2 die gives a die of about 194 x 130 um and a
-core of about 190 x 125 um. The cells then fill about 44% of the area left beside the macros,
+core of about 190 x 125 um. With the four-lane RTL the script counts 8,843 um2 of synthesized
+cells, 656 um2 of scan swap for 8,986 flops, 140 um2 of taps and 4,093 um2 of macros, and sets a
+die of 200.880 x 133.920 um with a core of 196.560 x 129.600 um (run place-9). The cells then fill about 44% of the area left beside the macros,
 which is the average that local density is judged against.
 
 ========================  =============================================  ===========  ==========
