@@ -26,20 +26,20 @@ converge (penalty 1.3e33 after 2,530 iterations), so both were dropped. The floo
 soft blockage of 60% in a 6 um strip along the outer side of each kernel store, as wide as the
 pin bands.
 
-==============================  ==========  ==========
-figure                          place-7     place-8
-==============================  ==========  ==========
-synthesized cells               66,506      70,018
-placed instances                70,662      74,366
-die (um)                        197.3x131.5 200.5x133.7
-func WNS, global place          -5.0 ps     +74.0 ps
-func WNS, detail                +2.8 ps     +1.3 ps
-TNS, detail                     0           0
-worst hold, ideal clocks        +18.3 ps    +18.0 ps
-peak 10 um bin, detail          59.8%       56.7%
-registers cloned (copies)       182 (580)   268 (750)
-SLVT share of cells             26.9%       25.8%
-==============================  ==========  ==========
+==============================  ============  ============
+figure                          place-7       place-8
+==============================  ============  ============
+synthesized cells               66,506        70,018
+placed instances                70,662        74,366
+die (um)                        197.3x131.5   200.5x133.7
+func WNS, global place          -5.0 ps       +74.0 ps
+func WNS, detail                +2.8 ps       +1.3 ps
+TNS, detail                     0             0
+worst hold, ideal clocks        +18.3 ps      +18.0 ps
+peak 10 um bin, detail          59.8%         56.7%
+registers cloned (copies)       182 (580)     268 (750)
+SLVT share of cells             26.9%         25.8%
+==============================  ============  ============
 
 Of the 74,366 placed instances, 6 are macros, 3,439 taps and endcaps, 5,182 tie cells and
 9,568 scan flops, of which 750 are clone copies. make check-floorplan and make early pass.

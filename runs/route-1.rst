@@ -32,15 +32,24 @@ it moves wires, and the stage ends with setup at -37.1 ps (TNS -436 ps) and 27 s
 on the clones of ``rate_select_q`` and ``class_s6_q``, which drive the rate lookup. A repair
 after the last route is the next change to the stage.
 
-==============================  ==========  ==========  ==========
-figure                          after CTS   after GRT   stage end
-==============================  ==========  ==========  ==========
-setup WNS (flow mode)           -1.3 ps     +0.2 ps     -37.1 ps
-setup TNS                       -2.8 ps     0           -436 ps
-hold WNS, SS and FF             +5.9 ps     +10.2 ps    +2.5 ps
-global route overflow           --          0           0
-area, share of core             14,939, 59% 14,947, 59% 14,947, 59%
-==============================  ==========  ==========  ==========
+==============================  ============  ============  ============
+figure                          after CTS     after GRT     stage end
+==============================  ============  ============  ============
+setup WNS (flow mode)           -1.3 ps       +0.2 ps       -37.1 ps
+setup TNS                       -2.8 ps       0             -436 ps
+hold WNS, SS and FF             +5.9 ps       +10.2 ps      +2.5 ps
+global route overflow           --            0             0
+area, share of core             14,939, 59%   14,947, 59%   14,947, 59%
+==============================  ============  ============  ============
+
+The detailed route runs on 8 threads. Pin access and its first pass took about 40 minutes and
+left 17,501 markers, and the second pass brought them to 2,209::
+
+   [INFO DRT-0199]   Number of violations = 17501.
+   [INFO DRT-0199]   Number of violations = 2209.
+
+The route was still in its third pass when this record was written, so the run has no marker
+count, extracted timing or GDS yet.
 
 Unchecked
 =========

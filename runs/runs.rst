@@ -24,14 +24,16 @@ place-4  setup repair after legalization  detail   +3.1       0           +19.7 
 place-5  placer target 53%                detail   +6.5       0           +18.5      0.098     --   13,280, 54%
 place-6  placer stops at 5% overflow      detail   +2.4       0           +19.7      0.050     --   13,281, 54%
 place-7  pin bands at about 45%           detail   +2.8       0           +18.3      0.049     --   13,273, 54%
-place-8  timing RTL, kernel store strips   detail   +1.3       0           +18.0      0.050     --   13,739, 54%
-route-1  clock tree and global route       route    -37.1 (b)  -436 (b)    +2.5 (b)   0         --   14,947, 59%
-place-9  rate lookup in the quantizer      detail   +87.0      0           +18.9      0.050     --   13,730, 54%
+place-8  timing RTL, kernel store strips  detail   +1.3       0           +18.0      0.050     --   13,739, 54%
+route-1  clock tree, global route (c)     route    -37.1 (b)  -436 (b)    +2.5 (b)   0         --   14,947, 59%
+place-9  rate lookup in the quantizer     detail   +87.0      0           +18.9      0.050     --   13,730, 54%
 =======  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
 
 (b) In the flow's mode with global-route wires, at the end of the route stage.
+
+(c) Its detailed route had 2,209 markers after the second pass and had not ended.
 
 place-1 to place-7 were made on the RTL of commit b443089, and place-7 is the flow of commit
 4983e0a. place-8 is the flow of commit 913d05b, route-1 that of commit 9189480, and place-9 the
