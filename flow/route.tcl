@@ -74,6 +74,25 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical} {
   global_route -congestion_iterations 100 -congestion_report_file $congestion_report
   estimate_parasitics -global_routing
 }
+
+# LAST REPAIR
+# The full route can leave slew misses on long nets that the repair above
+# sized on other wires. These are repaired once more, with setup, and only
+# the touched nets are routed again. Should the incremental route fail, the
+# whole design is routed again.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical || [sta::worst_slack_cmd max] < 0} {
+  puts "ROUTE last repair: $electrical slew or capacitance misses"
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -skip_pin_swap
+  detailed_placement
+  if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+    puts "ROUTE incremental route failed, routing the whole design: $message"
+    global_route -congestion_iterations 100 -congestion_report_file $congestion_report
+  }
+  estimate_parasitics -global_routing
+}
 check_placement -verbose
 global_connect
 
