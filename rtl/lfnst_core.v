@@ -285,6 +285,9 @@ module lfnst_core #(
   // INVERSE ARRAY AND DISTORTION
   wire [27:0] inv_sum;
   wire [27:0] inv_carry;
+  wire [27:0] error_sum;
+  wire [27:0] error_carry;
+  wire [15:0] dist_coefficient;
   wire [42:0] dist_sum;
   wire [42:0] dist_carry;
   wire [38:0] rate_term;
@@ -301,14 +304,19 @@ module lfnst_core #(
     .tree_bank(tree_bank),
     .tree_group(tree_group),
     .acc_first(acc_first),
+    .coefficient(dist_coefficient),
     .acc_sum(inv_sum),
-    .acc_carry(inv_carry)
+    .acc_carry(inv_carry),
+    .error_sum(error_sum),
+    .error_carry(error_carry)
   );
 
   lfnst_dist distortion (
     .clk(clk),
     .acc_sum(inv_sum),
     .acc_carry(inv_carry),
+    .error_sum(error_sum),
+    .error_carry(error_carry),
     .coef_word(coef_b_rdata),
     .coef_load(dist_coef_load),
     .coef_index(dist_coef_index),
@@ -318,6 +326,7 @@ module lfnst_core #(
     .rate_term(rate_term),
     .recon_load(recon_load),
     .recon_position(recon_position),
+    .coefficient(dist_coefficient),
     .recon_word(recon_word),
     .dist_sum(dist_sum),
     .dist_carry(dist_carry)

@@ -3,6 +3,8 @@ module lfnst_dist (
   input         clk,
   input  [27:0] acc_sum,          // output value a with the offset 64, carry-save
   input  [27:0] acc_carry,
+  input  [27:0] error_sum,        // 128 x - a + 127 for the same output, carry-save
+  input  [27:0] error_carry,
   input  [63:0] coef_word,
   input         coef_load,
   input  [1:0]  coef_index,
@@ -12,6 +14,7 @@ module lfnst_dist (
   input  [38:0] rate_term,
   input         recon_load,
   input  [2:0]  recon_position,
+  output [15:0] coefficient,
   output [127:0] recon_word,
   output [42:0] dist_sum,
   output [42:0] dist_carry
@@ -25,9 +28,11 @@ module lfnst_dist (
       coefficient_q <= coef_word[coef_index*16 +: 16];
   end
 
+  assign coefficient = coefficient_q;
+
   // STAGE 1: RECONSTRUCTION AND ERROR
-  // The unclipped error x - floor(a / 128) is formed in parallel with the reconstruction,
-  // as (128 x + ~sum + ~carry + 129) >> 7, so that no subtraction follows the clip.
+  // The unclipped error x - floor(a / 128) comes from its own rows in parallel with
+  // the reconstruction, so that no subtraction follows the clip.
   reg [15:0] recon_s1_q;
   reg [16:0] error_s1_q;
 
@@ -35,18 +40,6 @@ module lfnst_dist (
   wire        over_positive = ~total[27] & (total[26:22] != 5'b00000);
   wire        over_negative = total[27] & (total[26:22] != 5'b11111);
   wire [15:0] clipped = over_positive ? 16'h7fff : (over_negative ? 16'h8000 : total[22:7]);
-
-  wire [27:0] scaled_coefficient = {{5{coefficient_q[15]}}, coefficient_q, 7'd0};
-  wire [27:0] error_sum;
-  wire [27:0] error_carry;
-
-  lfnst_csa_tree #(
-    .WIDTH(28),
-    .COUNT(4)
-  ) error_tree (
-    .operands({28'd129, ~acc_carry, ~acc_sum, scaled_coefficient}),
-    .reduced({error_carry, error_sum})
-  );
 
   wire [27:0] error_total = error_sum + error_carry;
   wire [16:0] coefficient_wide = {coefficient_q[15], coefficient_q};

@@ -12,8 +12,11 @@ module lfnst_inv_array #(
   input                        tree_bank,
   input  [GROUP_BITS-1:0]      tree_group,
   input                        acc_first,        // stage 1 holds the first row group of an output
+  input  [15:0]                coefficient,      // primary coefficient of the output being accumulated
   output [27:0]                acc_sum,
-  output [27:0]                acc_carry
+  output [27:0]                acc_carry,
+  output [27:0]                error_sum,        // 128 x - a + 127, carry-save
+  output [27:0]                error_carry
 );
 
   localparam GROUPS = 16 / LANES;
@@ -74,15 +77,32 @@ module lfnst_inv_array #(
   endgenerate
 
   // TREE
-  // The products are reduced to five rows here; the accumulator adds the last levels.
-  reg [5*WIDTH-1:0] tree_rows_s1_q;
+  // Two compressor levels run here and the rest in the accumulator stage, which
+  // would otherwise be far shorter than the product stage.
+  function integer rows_after;
+    input integer count;
+    input integer levels;
+    integer n;
+    integer i;
+    begin
+      n = count;
+      for (i = 0; i < levels; i = i + 1)
+        n = (n / 3) * 2 + n % 3;
+      rows_after = n;
+    end
+  endfunction
 
-  wire [5*WIDTH-1:0] tree_rows;
+  localparam PRODUCT_ROWS = LANES * 5;
+  localparam TREE_ROWS = rows_after(PRODUCT_ROWS, 2);
+
+  reg [TREE_ROWS*WIDTH-1:0] tree_rows_s1_q;
+
+  wire [TREE_ROWS*WIDTH-1:0] tree_rows;
 
   lfnst_csa_tree #(
     .WIDTH(WIDTH),
-    .COUNT(LANES*5),
-    .ROWS(5)
+    .COUNT(PRODUCT_ROWS),
+    .ROWS(TREE_ROWS)
   ) tree (
     .operands(product_rows),
     .reduced(tree_rows)
@@ -104,7 +124,7 @@ module lfnst_inv_array #(
 
   lfnst_csa_tree #(
     .WIDTH(WIDTH),
-    .COUNT(7)
+    .COUNT(TREE_ROWS + 2)
   ) accumulator (
     .operands({feedback_carry, feedback_sum, tree_rows_s1_q}),
     .reduced({next_carry, next_sum})
@@ -117,5 +137,32 @@ module lfnst_inv_array #(
 
   assign acc_sum = acc_sum_s2_q;
   assign acc_carry = acc_carry_s2_q;
+
+  // ERROR ROWS
+  // The error x - floor(a / 128) is taken as (128 x + ~sum + ~carry + 129) >> 7. Its
+  // rows are formed from every accumulator update, and the distortion unit uses
+  // those of the last row group, for which the coefficient is already loaded.
+  reg [WIDTH-1:0] error_sum_s2_q;
+  reg [WIDTH-1:0] error_carry_s2_q;
+
+  wire [WIDTH-1:0] scaled_coefficient = {{5{coefficient[15]}}, coefficient, 7'd0};
+  wire [WIDTH-1:0] next_error_sum;
+  wire [WIDTH-1:0] next_error_carry;
+
+  lfnst_csa_tree #(
+    .WIDTH(WIDTH),
+    .COUNT(4)
+  ) error_tree (
+    .operands({28'd129, ~next_carry, ~next_sum, scaled_coefficient}),
+    .reduced({next_error_carry, next_error_sum})
+  );
+
+  always @(posedge clk) begin
+    error_sum_s2_q <= next_error_sum;
+    error_carry_s2_q <= next_error_carry;
+  end
+
+  assign error_sum = error_sum_s2_q;
+  assign error_carry = error_carry_s2_q;
 
 endmodule
