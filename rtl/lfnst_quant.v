@@ -82,9 +82,9 @@ module lfnst_quant #(
 
       // STAGE 2: SCALE PRODUCT
       // |y| QS is formed as y QS with every digit negated for negative y, which needs
-      // no magnitude ahead of the rows. Three rows are kept, and the last compressor
-      // level follows in stage 3.
-      reg [3*30-1:0] product_rows_s2_q;
+      // no magnitude ahead of the rows. Four rows are kept, and the last two compressor
+      // levels follow in stage 3.
+      reg [4*30-1:0] product_rows_s2_q;
       reg            negative_s2_q;
       reg            zero_s2_q;
       reg [8:0]      offset_s2_q;
@@ -104,7 +104,7 @@ module lfnst_quant #(
 
       wire negative = value[15];
       wire [9*30-1:0] scale_rows;
-      wire [3*30-1:0] scale_reduced;
+      wire [4*30-1:0] scale_reduced;
 
       lfnst_booth #(
         .MULTIPLIER_WIDTH(16),
@@ -120,7 +120,7 @@ module lfnst_quant #(
       lfnst_csa_tree #(
         .WIDTH(30),
         .COUNT(9),
-        .ROWS(3)
+        .ROWS(4)
       ) scale_tree (
         .operands(scale_rows),
         .reduced(scale_reduced)
@@ -144,7 +144,7 @@ module lfnst_quant #(
 
       lfnst_csa_tree #(
         .WIDTH(30),
-        .COUNT(3)
+        .COUNT(4)
       ) scale_final (
         .operands(product_rows_s2_q),
         .reduced({product_carry, product_sum})
@@ -164,7 +164,7 @@ module lfnst_quant #(
       // so the level increment stays off the product path. A base of 7fff with a carry
       // keeps 7fff as multiplier and only loses the increment, so the multiplier does
       // not wait for the carry.
-      reg [3*23-1:0] dequant_rows_s4_q;
+      reg [2*23-1:0] dequant_rows_s4_q;
       reg [14:0]     level_s4_q;
       reg            negative_s4_q;
 
@@ -178,7 +178,7 @@ module lfnst_quant #(
       wire [14:0] level_value = multiplier + {14'd0, increment};
 
       wire [5*23-1:0] dequant_rows;
-      wire [3*23-1:0] dequant_reduced;
+      wire [2*23-1:0] dequant_reduced;
       wire [22:0]     increment_row = increment ? {16'd0, dequant_scale} : 23'd0;
       wire [22:0]     round_row = {15'd0, negative_s3_q ? round_negative : round_positive};
 
@@ -195,8 +195,7 @@ module lfnst_quant #(
 
       lfnst_csa_tree #(
         .WIDTH(23),
-        .COUNT(7),
-        .ROWS(3)
+        .COUNT(7)
       ) dequant_tree (
         .operands({round_row, increment_row, dequant_rows}),
         .reduced(dequant_reduced)
@@ -208,42 +207,32 @@ module lfnst_quant #(
         negative_s4_q <= negative_s3_q;
       end
 
-      // STAGE 5: DEQUANTIZATION PRODUCT AND SHIFT
-      reg [32:0] dequant_s5_q;
+      // STAGE 5: DEQUANTIZATION PRODUCT, SHIFT AND SATURATION
+      // The magnitude is limited here, and its sign is applied on the way to the
+      // dequantized-value banks.
+      reg [15:0] dequant_s5_q;
       reg [14:0] level_s5_q;
       reg        negative_s5_q;
 
-      wire [22:0] dequant_sum;
-      wire [22:0] dequant_carry;
-
-      lfnst_csa_tree #(
-        .WIDTH(23),
-        .COUNT(3)
-      ) dequant_final (
-        .operands(dequant_rows_s4_q),
-        .reduced({dequant_carry, dequant_sum})
-      );
-
-      wire [22:0] dequant_total = dequant_sum + dequant_carry;
+      wire [22:0] dequant_total = dequant_rows_s4_q[22:0] + dequant_rows_s4_q[45:23];
       wire [32:0] dequant_scaled = dequant_down ? {10'd0, dequant_total >> dequant_shift} : {10'd0, dequant_total} << dequant_shift;
 
+      wire dequant_high = dequant_scaled[32:16] != 17'd0;
+      wire saturate_positive = dequant_high | dequant_scaled[15];
+      wire saturate_negative = dequant_high | (dequant_scaled[15] & (dequant_scaled[14:0] != 15'd0));
+      wire saturate = negative_s4_q ? saturate_negative : saturate_positive;
+
       always @(posedge clk) begin
-        dequant_s5_q <= dequant_scaled;
+        dequant_s5_q <= saturate ? (negative_s4_q ? 16'h8000 : 16'h7fff) : dequant_scaled[15:0];
         level_s5_q <= level_s4_q;
         negative_s5_q <= negative_s4_q;
       end
 
-      // STAGE 6: SATURATION, SIGNED LEVEL AND RATE ENTRIES
+      // STAGE 6: SIGNED LEVEL AND RATE ENTRIES
       reg [15:0]          level_s6_q;
       reg [BLOCKS*12-1:0] rate_entries_s6_q;
 
-      wire dequant_high = dequant_s5_q[32:16] != 17'd0;
-      wire saturate_positive = dequant_high | dequant_s5_q[15];
-      wire saturate_negative = dequant_high | (dequant_s5_q[15] & (dequant_s5_q[14:0] != 15'd0));
-      wire saturate = negative_s5_q ? saturate_negative : saturate_positive;
-      wire [15:0] limited = saturate ? (negative_s5_q ? 16'h8000 : 16'h7fff) : dequant_s5_q[15:0];
-
-      assign dequant_value[unit*16 +: 16] = negative_s5_q ? 16'd0 - limited : limited;
+      assign dequant_value[unit*16 +: 16] = negative_s5_q ? 16'd0 - dequant_s5_q : dequant_s5_q;
 
       // Every table row of the unit is read at the level's class, and the cost unit
       // picks the row. Splitting the lookup there balances this stage against the
