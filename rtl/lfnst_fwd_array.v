@@ -13,7 +13,7 @@ module lfnst_fwd_array #(
   input  [16/LANES-1:0]        mac_enable,     // one bank per cycle
   input                        mac_first,
   input  [GROUP_BITS-1:0]      mac_group,
-  input  [GROUP_BITS-1:0]      read_group,     // bank presented to the quantizer
+  input  [GROUP_BITS-1:0]      read_group,     // bank presented to the quantizer in the next cycle
   output [LANES*29-1:0]        acc_sum,
   output [LANES*29-1:0]        acc_carry
 );
@@ -69,8 +69,30 @@ module lfnst_fwd_array #(
         .acc_carry(lane_carry)
       );
 
-      assign acc_sum[lane*WIDTH +: WIDTH] = lane_sum[read_group*WIDTH +: WIDTH];
-      assign acc_carry[lane*WIDTH +: WIDTH] = lane_carry[read_group*WIDTH +: WIDTH];
+      // Every lane keeps its own one-hot copy of the read select, so that the
+      // select reaches the bank multiplexer without a long buffer tree.
+      reg [GROUPS-1:0]  read_select_q;
+      reg [WIDTH-1:0]   read_sum;
+      reg [WIDTH-1:0]   read_carry;
+      integer           select_index;
+      integer           bank_index;
+
+      always @(posedge clk) begin
+        for (select_index = 0; select_index < GROUPS; select_index = select_index + 1)
+          read_select_q[select_index] <= read_group == select_index;
+      end
+
+      always @(*) begin
+        read_sum = {WIDTH{1'b0}};
+        read_carry = {WIDTH{1'b0}};
+        for (bank_index = 0; bank_index < GROUPS; bank_index = bank_index + 1) begin
+          read_sum = read_sum | (lane_sum[bank_index*WIDTH +: WIDTH] & {WIDTH{read_select_q[bank_index]}});
+          read_carry = read_carry | (lane_carry[bank_index*WIDTH +: WIDTH] & {WIDTH{read_select_q[bank_index]}});
+        end
+      end
+
+      assign acc_sum[lane*WIDTH +: WIDTH] = read_sum;
+      assign acc_carry[lane*WIDTH +: WIDTH] = read_carry;
     end
   endgenerate
 

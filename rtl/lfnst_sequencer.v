@@ -47,7 +47,7 @@ module lfnst_sequencer #(
   output [16/LANES-1:0]        mac_enable,
   output                       mac_first,
   output [GROUP_BITS-1:0]      mac_group,
-  output [GROUP_BITS-1:0]      quant_group,
+  output [GROUP_BITS-1:0]      quant_group,      // bank read by the quantizer in the next cycle
   output [16/LANES-1:0]        hold_enable,
   output [GROUP_BITS:0]        quant_block,
   output [2*16/LANES-1:0]      quant_select,     // one-hot copy of quant_block
@@ -434,7 +434,7 @@ module lfnst_sequencer #(
   assign mac_enable = mac_enable_q;
   assign mac_first = fwd_first_line_q[3];
   assign mac_group = fwd_tick_line_q[3];
-  assign quant_group = fwd_tick_line_q[QUANT_START];
+  assign quant_group = fwd_tick_line_q[QUANT_START-1];
 
   // Rounded values of the last column are held per row group
   reg [GROUPS-1:0] hold_enable_q;
