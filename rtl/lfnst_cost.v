@@ -159,13 +159,24 @@ module lfnst_cost #(
   reg [47:0] decision_cost_s4_q;
   reg [1:0]  decision_index_s4_q;
 
+  // The bound is registered a cycle ahead. final_second, cost_off and the cost
+  // of kernel 1 are all settled at the first output of a pass, many cycles
+  // before its final output.
+  reg [42:0] bound_inverted_q;
+  reg        bound_high_q;
+
   wire [47:0] bound = final_second ? best_cost_s4_q : cost_off;
+
+  always @(posedge clk) begin
+    bound_inverted_q <= ~bound[42:0];
+    bound_high_q <= bound[47:42] != 6'd0;
+  end
+
   wire [42:0] total = dist_sum + dist_carry;
-  wire [42:0] bound_inverted = ~bound[42:0];
-  wire [42:0] compare_sum = dist_sum ^ dist_carry ^ bound_inverted;
-  wire [42:0] compare_majority = (dist_sum & dist_carry) | (dist_sum & bound_inverted) | (dist_carry & bound_inverted);
+  wire [42:0] compare_sum = dist_sum ^ dist_carry ^ bound_inverted_q;
+  wire [42:0] compare_majority = (dist_sum & dist_carry) | (dist_sum & bound_inverted_q) | (dist_carry & bound_inverted_q);
   wire [42:0] compare_total = compare_sum + {compare_majority[41:0], 1'b1};
-  wire        lower = (bound[47:42] != 6'd0) | compare_total[42];
+  wire        lower = bound_high_q | compare_total[42];
 
   always @(posedge clk) begin
     if (final_valid & ~final_second) begin
