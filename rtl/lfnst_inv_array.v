@@ -77,23 +77,23 @@ module lfnst_inv_array #(
   endgenerate
 
   // TREE
-  // Two compressor levels run here and the rest in the accumulator stage, which
-  // would otherwise be far shorter than the product stage.
-  function integer rows_after;
+  // The products are reduced to at most 14 rows here, and the accumulator stage
+  // adds the remaining levels. With the whole tree here this stage was far longer
+  // than the accumulator.
+  function integer rows_at_most;
     input integer count;
-    input integer levels;
+    input integer limit;
     integer n;
-    integer i;
     begin
       n = count;
-      for (i = 0; i < levels; i = i + 1)
+      while (n > limit)
         n = (n / 3) * 2 + n % 3;
-      rows_after = n;
+      rows_at_most = n;
     end
   endfunction
 
   localparam PRODUCT_ROWS = LANES * 5;
-  localparam TREE_ROWS = rows_after(PRODUCT_ROWS, 2);
+  localparam TREE_ROWS = rows_at_most(PRODUCT_ROWS, 14);
 
   reg [TREE_ROWS*WIDTH-1:0] tree_rows_s1_q;
 
@@ -113,7 +113,8 @@ module lfnst_inv_array #(
   end
 
   // ACCUMULATOR
-  // An output starts from the rounding offset 64 with its first row group.
+  // An output starts from the rounding offset 64 with its first row group. The
+  // fed-back rows go first, so that they pass through every level of the tree.
   reg [WIDTH-1:0] acc_sum_s2_q;
   reg [WIDTH-1:0] acc_carry_s2_q;
 
@@ -126,7 +127,7 @@ module lfnst_inv_array #(
     .WIDTH(WIDTH),
     .COUNT(TREE_ROWS + 2)
   ) accumulator (
-    .operands({feedback_carry, feedback_sum, tree_rows_s1_q}),
+    .operands({tree_rows_s1_q, feedback_carry, feedback_sum}),
     .reduced({next_carry, next_sum})
   );
 
