@@ -34,8 +34,10 @@ module lfnst_quant #(
   genvar unit;
   genvar index;
 
-  // STAGE 1: ROUND AND CLIP, ONE ROW PER LANE
-  // The rounded values of a pass are held per row until the units take them.
+  // STAGE 1: ROUND, ONE ROW PER LANE
+  // The rounded values of a pass are held per row until the units take them. The
+  // limits are found here and applied as a row leaves its register, so that the
+  // 16-bit limit select does not follow the add.
   wire [15:0] held [0:15];
 
   generate
@@ -51,16 +53,18 @@ module lfnst_quant #(
 
       for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
         reg [15:0] hold_s1_q;
+        reg        over_positive_s1_q;
+        reg        over_negative_s1_q;
 
         wire [28:0] total = acc_sum[lane*29 +: 29] + acc_carry[lane*29 +: 29];
-        wire        over_positive = ~total[28] & (total[27:22] != 6'b000000);
-        wire        over_negative = total[28] & (total[27:22] != 6'b111111);
 
         always @(posedge gated_clk) begin
-          hold_s1_q <= over_positive ? 16'h7fff : (over_negative ? 16'h8000 : total[22:7]);
+          hold_s1_q <= total[22:7];
+          over_positive_s1_q <= ~total[28] & (total[27:22] != 6'b000000);
+          over_negative_s1_q <= total[28] & (total[27:22] != 6'b111111);
         end
 
-        assign held[group*LANES + lane] = hold_s1_q;
+        assign held[group*LANES + lane] = over_positive_s1_q ? 16'h7fff : (over_negative_s1_q ? 16'h8000 : hold_s1_q);
       end
     end
   endgenerate
