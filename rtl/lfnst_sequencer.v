@@ -587,21 +587,14 @@ module lfnst_sequencer #(
   assign product_load = serial_valid_line_q[LEVEL_WRITE+1] & (serial_block_line_q[LEVEL_WRITE+1] == LAST_BLOCK);
   assign term_load = serial_valid_line_q[LEVEL_WRITE+2] & (serial_block_line_q[LEVEL_WRITE+2] == LAST_BLOCK);
 
-  // The table row is decoded a cycle ahead into its own register, so that the
-  // rate lookup starts from a one-hot select.
-  reg [BLOCKS-1:0]   rate_select_q;
-
-  wire [GROUP_BITS:0] rate_block_next = serial_block_line_q[LEVEL_WRITE-1];
-
+  // The table row is decoded in the cycle of the rate sum. The lookup itself
+  // is in the quantizer's last stage, which leaves the sum room for the decode.
   generate
     for (bank = 0; bank < BLOCKS; bank = bank + 1) begin : rate_rows
-      always @(posedge clk) begin
-        rate_select_q[bank] <= (rate_block_next == bank) & ~(pass_eight_q & rate_block_next[GROUP_BITS]);
-      end
+      assign rate_select[bank] = (level_block == bank) & ~(pass_eight_q & level_block[GROUP_BITS]);
     end
   endgenerate
 
-  assign rate_select = rate_select_q;
   // A level word is complete with every GROUPS-th block
   wire       level_write = level_valid & (level_block[GROUP_BITS-1:0] == LAST_TICK);
   wire       level_beat = level_block[GROUP_BITS];
