@@ -232,8 +232,9 @@ module lfnst_core #(
   );
 
   // FORWARD ARRAY
-  wire [LANES*29-1:0] acc_sum;
-  wire [LANES*29-1:0] acc_carry;
+  wire [LANES*22-1:0] acc_sum;
+  wire [LANES*22-1:0] acc_carry;
+  wire [LANES-1:0]    acc_low_carry;
 
   lfnst_fwd_array #(
     .LANES(LANES)
@@ -250,7 +251,8 @@ module lfnst_core #(
     .mac_group(mac_group),
     .read_group(quant_group),
     .acc_sum(acc_sum),
-    .acc_carry(acc_carry)
+    .acc_carry(acc_carry),
+    .acc_low_carry(acc_low_carry)
   );
 
   // QUANTIZER
@@ -264,6 +266,7 @@ module lfnst_core #(
     .scan_en(scan_en),
     .acc_sum(acc_sum),
     .acc_carry(acc_carry),
+    .acc_low_carry(acc_low_carry),
     .hold_enable(hold_enable),
     .block(quant_block),
     .block_select(quant_select),

@@ -14,8 +14,9 @@ module lfnst_fwd_array #(
   input                        mac_first,
   input  [GROUP_BITS-1:0]      mac_group,
   input  [GROUP_BITS-1:0]      read_group,     // bank presented to the quantizer in the next cycle
-  output [LANES*29-1:0]        acc_sum,
-  output [LANES*29-1:0]        acc_carry
+  output [LANES*22-1:0]        acc_sum,        // bits 28:7 of the bank read
+  output [LANES*22-1:0]        acc_carry,
+  output [LANES-1:0]           acc_low_carry   // carry into bit 7
 );
 
   localparam GROUPS = 16 / LANES;
@@ -56,6 +57,7 @@ module lfnst_fwd_array #(
     for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
       wire [GROUPS*WIDTH-1:0] lane_sum;
       wire [GROUPS*WIDTH-1:0] lane_carry;
+      wire [GROUPS-1:0]       lane_low_carry;
 
       lfnst_fwd_lane #(
         .LANES(LANES)
@@ -66,14 +68,16 @@ module lfnst_fwd_array #(
         .first(mac_first),
         .group(mac_group),
         .acc_sum(lane_sum),
-        .acc_carry(lane_carry)
+        .acc_carry(lane_carry),
+        .low_carry(lane_low_carry)
       );
 
       // Every lane keeps its own one-hot copy of the read select, so that the
       // select reaches the bank multiplexer without a long buffer tree.
       reg [GROUPS-1:0]  read_select_q;
-      reg [WIDTH-1:0]   read_sum;
-      reg [WIDTH-1:0]   read_carry;
+      reg [21:0]        read_sum;
+      reg [21:0]        read_carry;
+      reg               read_low_carry;
       integer           select_index;
       integer           bank_index;
 
@@ -83,16 +87,19 @@ module lfnst_fwd_array #(
       end
 
       always @(*) begin
-        read_sum = {WIDTH{1'b0}};
-        read_carry = {WIDTH{1'b0}};
+        read_sum = 22'd0;
+        read_carry = 22'd0;
+        read_low_carry = 1'b0;
         for (bank_index = 0; bank_index < GROUPS; bank_index = bank_index + 1) begin
-          read_sum = read_sum | (lane_sum[bank_index*WIDTH +: WIDTH] & {WIDTH{read_select_q[bank_index]}});
-          read_carry = read_carry | (lane_carry[bank_index*WIDTH +: WIDTH] & {WIDTH{read_select_q[bank_index]}});
+          read_sum = read_sum | (lane_sum[bank_index*WIDTH+7 +: 22] & {22{read_select_q[bank_index]}});
+          read_carry = read_carry | (lane_carry[bank_index*WIDTH+7 +: 22] & {22{read_select_q[bank_index]}});
+          read_low_carry = read_low_carry | (lane_low_carry[bank_index] & read_select_q[bank_index]);
         end
       end
 
-      assign acc_sum[lane*WIDTH +: WIDTH] = read_sum;
-      assign acc_carry[lane*WIDTH +: WIDTH] = read_carry;
+      assign acc_sum[lane*22 +: 22] = read_sum;
+      assign acc_carry[lane*22 +: 22] = read_carry;
+      assign acc_low_carry[lane] = read_low_carry;
     end
   endgenerate
 

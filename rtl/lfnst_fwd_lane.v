@@ -9,7 +9,8 @@ module lfnst_fwd_lane #(
   input                        first,          // first input of a pass
   input  [GROUP_BITS-1:0]      group,          // bank updated in this cycle
   output [16/LANES*29-1:0]     acc_sum,
-  output [16/LANES*29-1:0]     acc_carry
+  output [16/LANES*29-1:0]     acc_carry,
+  output [16/LANES-1:0]        low_carry       // carry out of bits 6:0 of sum plus carry
 );
 
   localparam GROUPS = 16 / LANES;
@@ -44,20 +45,28 @@ module lfnst_fwd_lane #(
     .reduced({next_carry, next_sum})
   );
 
+  // LOW CARRY
+  // Bits 6:0 of the output only matter through their carry into bit 7. It is
+  // formed beside the loop, so that the rounding stage adds 22 bits, not 29.
+  wire [7:0] low_total = {1'b0, next_sum[6:0]} + {1'b0, next_carry[6:0]};
+
   genvar bank;
 
   generate
     for (bank = 0; bank < GROUPS; bank = bank + 1) begin : banks
       reg [WIDTH-1:0] acc_sum_s1_q;
       reg [WIDTH-1:0] acc_carry_s1_q;
+      reg             low_carry_s1_q;
 
       always @(posedge bank_clk[bank]) begin
         acc_sum_s1_q <= next_sum;
         acc_carry_s1_q <= next_carry;
+        low_carry_s1_q <= low_total[7];
       end
 
       assign acc_sum[bank*WIDTH +: WIDTH] = acc_sum_s1_q;
       assign acc_carry[bank*WIDTH +: WIDTH] = acc_carry_s1_q;
+      assign low_carry[bank] = low_carry_s1_q;
     end
   endgenerate
 

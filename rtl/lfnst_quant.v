@@ -5,8 +5,9 @@ module lfnst_quant #(
 ) (
   input                        clk,
   input                        scan_en,
-  input  [LANES*29-1:0]        acc_sum,
-  input  [LANES*29-1:0]        acc_carry,
+  input  [LANES*22-1:0]        acc_sum,          // bits 28:7 of the accumulators
+  input  [LANES*22-1:0]        acc_carry,
+  input  [LANES-1:0]           acc_low_carry,    // carry into bit 7
   input  [16/LANES-1:0]        hold_enable,      // row group taken from the accumulators
   input  [GROUP_BITS:0]        block,            // block of LANES/2 rows entering stage 2
   input  [32/LANES-1:0]        block_select,     // the same block, one-hot
@@ -56,12 +57,12 @@ module lfnst_quant #(
         reg        over_positive_s1_q;
         reg        over_negative_s1_q;
 
-        wire [28:0] total = acc_sum[lane*29 +: 29] + acc_carry[lane*29 +: 29];
+        wire [21:0] total = acc_sum[lane*22 +: 22] + acc_carry[lane*22 +: 22] + {21'd0, acc_low_carry[lane]};
 
         always @(posedge gated_clk) begin
-          hold_s1_q <= total[22:7];
-          over_positive_s1_q <= ~total[28] & (total[27:22] != 6'b000000);
-          over_negative_s1_q <= total[28] & (total[27:22] != 6'b111111);
+          hold_s1_q <= total[15:0];
+          over_positive_s1_q <= ~total[21] & (total[20:15] != 6'b000000);
+          over_negative_s1_q <= total[21] & (total[20:15] != 6'b111111);
         end
 
         assign held[group*LANES + lane] = over_positive_s1_q ? 16'h7fff : (over_negative_s1_q ? 16'h8000 : hold_s1_q);
