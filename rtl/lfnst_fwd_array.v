@@ -13,9 +13,10 @@ module lfnst_fwd_array #(
   input  [16/LANES-1:0]        mac_enable,     // one bank per cycle
   input                        mac_first,
   input  [GROUP_BITS-1:0]      mac_group,
-  input  [GROUP_BITS-1:0]      read_group,     // bank presented to the quantizer
-  output [LANES*29-1:0]        acc_sum,
-  output [LANES*29-1:0]        acc_carry
+  input  [GROUP_BITS-1:0]      read_group,     // bank presented to the quantizer in the next cycle
+  output [LANES*22-1:0]        acc_sum,        // bits 28:7 of the bank read
+  output [LANES*22-1:0]        acc_carry,
+  output [LANES-1:0]           acc_low_carry   // carry into bit 7
 );
 
   localparam GROUPS = 16 / LANES;
@@ -56,6 +57,7 @@ module lfnst_fwd_array #(
     for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
       wire [GROUPS*WIDTH-1:0] lane_sum;
       wire [GROUPS*WIDTH-1:0] lane_carry;
+      wire [GROUPS-1:0]       lane_low_carry;
 
       lfnst_fwd_lane #(
         .LANES(LANES)
@@ -66,11 +68,38 @@ module lfnst_fwd_array #(
         .first(mac_first),
         .group(mac_group),
         .acc_sum(lane_sum),
-        .acc_carry(lane_carry)
+        .acc_carry(lane_carry),
+        .low_carry(lane_low_carry)
       );
 
-      assign acc_sum[lane*WIDTH +: WIDTH] = lane_sum[read_group*WIDTH +: WIDTH];
-      assign acc_carry[lane*WIDTH +: WIDTH] = lane_carry[read_group*WIDTH +: WIDTH];
+      // Every lane keeps its own one-hot copy of the read select, so that the
+      // select reaches the bank multiplexer without a long buffer tree.
+      reg [GROUPS-1:0]  read_select_q;
+      reg [21:0]        read_sum;
+      reg [21:0]        read_carry;
+      reg               read_low_carry;
+      integer           select_index;
+      integer           bank_index;
+
+      always @(posedge clk) begin
+        for (select_index = 0; select_index < GROUPS; select_index = select_index + 1)
+          read_select_q[select_index] <= read_group == select_index;
+      end
+
+      always @(*) begin
+        read_sum = 22'd0;
+        read_carry = 22'd0;
+        read_low_carry = 1'b0;
+        for (bank_index = 0; bank_index < GROUPS; bank_index = bank_index + 1) begin
+          read_sum = read_sum | (lane_sum[bank_index*WIDTH+7 +: 22] & {22{read_select_q[bank_index]}});
+          read_carry = read_carry | (lane_carry[bank_index*WIDTH+7 +: 22] & {22{read_select_q[bank_index]}});
+          read_low_carry = read_low_carry | (lane_low_carry[bank_index] & read_select_q[bank_index]);
+        end
+      end
+
+      assign acc_sum[lane*22 +: 22] = read_sum;
+      assign acc_carry[lane*22 +: 22] = read_carry;
+      assign acc_low_carry[lane] = read_low_carry;
     end
   endgenerate
 
