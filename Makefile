@@ -127,3 +127,28 @@ scan-sim:
 	python3 tests/scan/scan_sim.py $(SCAN_ODB) --out $(SCAN_DIR) 2>&1 | tee $(SCAN_DIR)/scan_sim.log
 
 include flow/backend.mk
+include tests/routed/layout.mk
+include tests/routed/routed.mk
+
+# SIGN-OFF
+# `make signoff` builds the level from this checkout to GDS and the hand-off
+# views, runs the whole sign-off and then the project's own checks on the
+# routed block. It runs outside CI, for about three hours on 8 threads. Each
+# check runs even when one before it has failed, and the target fails if any
+# did. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+FINAL_SCAN_DIR = $(VERIF_DIR)/scan_final
+OWN_CHECKS = xprop check-routed-floorplan check-vt-mix check-stage-balance check-clones check-clone-equiv check-port-clocks
+
+.PHONY: signoff scan-sim-final
+
+scan-sim-final: final
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FLOW_DIR)/final.odb SCAN_DIR=$(FINAL_SCAN_DIR)
+
+signoff: gds views
+	status=0; \
+	signoff run signoff/lfnst.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS) scan-sim-final; do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status

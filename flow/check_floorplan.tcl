@@ -2,6 +2,11 @@ source flow/netlist.tcl
 source flow/macros.tcl
 read_db $::env(CHECKED_ODB)
 set block [ord::get_db_block]
+set stage [expr {[info exists ::env(CHECKED_STAGE)] ? $::env(CHECKED_STAGE) : "placed"}]
+if {$stage ni {placed routed}} {
+  utl::error FLW 70 "CHECKED_STAGE is $stage, not placed or routed"
+}
+set routed [expr {$stage eq "routed"}]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set failures 0
@@ -24,14 +29,25 @@ set core [$block getCoreArea]
 
 # UTILIZATION
 # Cells, taps and macros over the core, and the density of standard cells in
-# bins of 10 um over the rows that are free for them.
+# bins of 10 um over the rows that are free for them. Fillers are left out.
 set bin [expr {10 * $dbu}]
 set columns [expr {([$core xMax] - [$core xMin] + $bin - 1) / $bin}]
 set used_area 0.0
 set cell_area {}
+set areas {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set kind cells
+  if {[$master isBlock]} {
+    set kind macros
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set kind taps
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    set kind fillers
+  }
+  dict incr areas $kind [expr {wide($area)}]
+  if {$kind eq "fillers"} continue
   set used_area [expr {$used_area + $area}]
   if {[$master isBlock]} continue
   lassign [$inst getLocation] x y
@@ -67,16 +83,29 @@ dict for {key area} $cell_area {
 }
 puts [format "UTILIZATION %.1f%% of a %.2f x %.2f um core; peak density %.1f%% in bin %s" \
   $utilization [microns [$core dx]] [microns [$core dy]] $peak $peak_bin]
+set figures [lmap kind {cells taps macros fillers} {
+  expr {([dict exists $areas $kind] ? [dict get $areas $kind] : 0) / double($dbu * $dbu)}
+}]
+puts [format "AREA cells %.1f, taps %.1f, macros %.1f um2, fillers %.1f um2 not counted" {*}$figures]
 if {$utilization > 60.0} {
   fail [format "utilization %.1f%% is over 60%%" $utilization]
 } else {
   pass [format "utilization %.1f%%" $utilization]
 }
-if {$peak > 60.0} {
-  fail [format "local density %.1f%% in bin %s is over 60%%" $peak $peak_bin]
-} else {
-  pass [format "local density at most %.1f%%" $peak]
+
+# Local density and the pin bands are limits of the placement. The clock
+# tree, the repairs and the hold buffers that the bands keep room for come
+# later, so on the routed database these figures are reported, not judged.
+proc judge_placement {failed message} {
+  if {$::routed} {
+    puts "NOTE $message, judged on the placed database only"
+  } elseif {$failed} {
+    fail $message
+  } else {
+    pass $message
+  }
 }
+judge_placement [expr {$peak > 60.0}] [format "peak local density %.1f%% in bin %s, limit 60%%" $peak $peak_bin]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 if {abs($ratio - 1.5) > 0.01} {
   fail [format "outline is %.3f:1, not 3:2" $ratio]
@@ -176,7 +205,7 @@ foreach macro $macros {
   }
   set cells 0.0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
       set cells [expr {$cells + [overlap [$inst getBBox] $band]}]
     }
   }
@@ -185,11 +214,8 @@ foreach macro $macros {
     set rows [expr {$rows + [overlap [$row getBBox] $band]}]
   }
   set density [expr {100 * $cells / $rows}]
-  if {$density > 50.0} {
-    fail [format "cells fill %.1f%% of the band in front of the pins of %s" $density $name]
-  } else {
-    pass [format "band in front of the pins of %s at %.1f%%" $name $density]
-  }
+  judge_placement [expr {$density > 50.0}] \
+    [format "band in front of the pins of %s at %.1f%%, limit 50%%" $name $density]
 }
 
 # PINS
@@ -350,8 +376,214 @@ if {$lowest ne "M2" || $highest ne "M7"} {
   pass "signals route on M2 to M7"
 }
 
+if {$routed} {
+  set lowest [$tech findRoutingLayer [$block getMinLayerForClock]]
+  set highest [$tech findRoutingLayer [$block getMaxLayerForClock]]
+  if {$lowest eq "NULL" || $highest eq "NULL"} {
+    fail "the database holds no clock routing layers"
+  } elseif {[$lowest getName] ne "M4" || [$highest getName] ne "M7"} {
+    fail "the clock routes on [$lowest getName] to [$highest getName], not M4 to M7"
+  } else {
+    pass "the clock routes on M4 to M7"
+  }
+}
+
+# WIRES
+# Every net of two pins or more must be routed, and every net but the supply
+# must have its wires and vias on M1 to M7, the specification's signal
+# layers. Above M7 there may be nothing but the supply grid. The flow's
+# narrower ranges are judged by the settings above and only reported here by
+# layer, because the router reaches the M1 pins through V1 and keeps the clock
+# range on the tree's upper levels only, routing its leaf nets on M2 and M3.
+proc level_of {layer} {
+  if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+    set layer [$layer getUpperLayer]
+  }
+  return [expr {$layer eq "NULL" ? 0 : [$layer getRoutingLevel]}]
+}
+
+proc record_layer {net kind layer} {
+  set level [level_of $layer]
+  if {$level < 1 || $level > 7} {
+    dict lappend ::outside [$net getName] [expr {$layer eq "NULL" ? "no layer" : [$layer getName]}]
+  } else {
+    dict set ::used $kind $level 1
+  }
+}
+
+proc record_via {net kind via} {
+  record_layer $net $kind [$via getBottomLayer]
+  record_layer $net $kind [$via getTopLayer]
+  dict incr ::vias "$kind [[$via getBottomLayer] getName]"
+}
+
+proc via_of {box} {
+  set via [$box getTechVia]
+  return [expr {$via eq "NULL" ? [$box getBlockVia] : $via}]
+}
+
+proc record_high {what layer} {
+  if {[level_of $layer] > 7} {
+    dict lappend ::high $what [$layer getName]
+  }
+}
+
+if {$routed} {
+  set opcodes {}
+  foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    dict set opcodes [set ::odb::dbWireDecoder_$name] $name
+  }
+  set decoder [odb::dbWireDecoder]
+  set outside {}
+  set high {}
+  set used {}
+  set lengths {}
+  set vias {}
+  set unrouted {}
+  set wired 0
+  set supply_shapes 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layer [expr {[$box isVia] ? [[via_of $box] getTopLayer] : [$box getTechLayer]}]
+          incr supply_shapes [expr {[level_of $layer] > 7}]
+        }
+      }
+      continue
+    }
+    set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr wired
+      $decoder begin $wire
+      set layer NULL
+      set last {}
+      while {[set opcode [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
+        switch -- $opcode {
+          PATH - JUNCTION - SHORT - VWIRE {
+            set layer [$decoder getLayer]
+            set last {}
+            record_layer $net $kind $layer
+          }
+          POINT - POINT_EXT {
+            set point [lrange [expr {$opcode eq "POINT" ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {[llength $last] && $layer ne "NULL"} {
+              set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+              dict incr lengths "$kind [$layer getName]" $length
+            }
+            set last $point
+          }
+          TECH_VIA {
+            record_via $net $kind [$decoder getTechVia]
+            set layer [$decoder getLayer]
+          }
+          VIA {
+            record_via $net $kind [$decoder getVia]
+            set layer [$decoder getLayer]
+          }
+          RECT {
+            record_layer $net $kind [$decoder getLayer]
+          }
+        }
+      }
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          record_via $net $kind [via_of $box]
+        } else {
+          record_layer $net $kind [$box getTechLayer]
+        }
+      }
+    }
+  }
+
+  # Ports, cells, macros and fill above M7
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        record_high "port [$bterm getName]" [$box getTechLayer]
+      }
+    }
+  }
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getMaster] 1
+  }
+  foreach master [dict keys $masters] {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          record_high "cell [$master getName]" [$box getTechLayer]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      record_high "cell [$master getName]" [$box getTechLayer]
+    }
+  }
+  foreach fill [$block getFills] {
+    record_high "fill" [$fill getTechLayer]
+  }
+
+  # Wire length and vias by layer
+  puts [format "WIRES %-6s %12s %12s %12s %12s" layer "signal um" "clock um" "signal vias" "clock vias"]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set name [$layer getName]
+    set row {}
+    foreach kind {signal clock} {
+      lappend row [expr {[dict exists $lengths "$kind $name"] ? [dict get $lengths "$kind $name"] / double($dbu) : 0.0}]
+    }
+    foreach kind {signal clock} {
+      lappend row [expr {[dict exists $vias "$kind $name"] ? [dict get $vias "$kind $name"] : 0}]
+    }
+    if {[tcl::mathop::+ {*}$row] > 0} {
+      puts [format "WIRES %-6s %12.1f %12.1f %12d %12d" $name {*}$row]
+    }
+  }
+
+  if {[llength $unrouted]} {
+    fail "[llength $unrouted] nets of two pins or more have no wires, for example [lindex $unrouted 0]"
+  } else {
+    pass "$wired nets routed, none left without wires"
+  }
+  set shown 0
+  dict for {name layers} $outside {
+    if {[incr shown] <= 5} {
+      fail "net $name has wires on [lsort -unique $layers], outside M1 to M7"
+    }
+  }
+  if {[dict size $outside]} {
+    fail "[dict size $outside] nets with wires outside M1 to M7"
+  } else {
+    set ranges {}
+    foreach kind {signal clock} {
+      if {[dict exists $used $kind]} {
+        set levels [lsort -integer [dict keys [dict get $used $kind]]]
+        lappend ranges "$kind M[lindex $levels 0] to M[lindex $levels end]"
+      } else {
+        lappend ranges "$kind none"
+      }
+    }
+    pass "wires and vias of every net but the supply on M1 to M7 ([join $ranges {, }])"
+  }
+  dict for {what layers} $high {
+    fail "$what has shapes on [lsort -unique $layers], which only the supply grid may use"
+  }
+  if {![dict size $high]} {
+    pass "no port, cell or fill shape above M7, where the supply has $supply_shapes shapes"
+  }
+}
+
+set title [expr {$routed ? "CHECK ROUTED" : "CHECK FLOORPLAN"}]
 if {$failures} {
-  puts "CHECK FLOORPLAN FAIL ($failures)"
+  puts "$title FAIL ($failures)"
   exit 1
 }
-puts "CHECK FLOORPLAN PASS"
+puts "$title PASS"

@@ -89,3 +89,62 @@ needs = ["build/flow/detail.odb", "build/flow/scan_chains.txt"]
 name = "even_inverse_delay"
 patch = "tests/faults/even_inverse_delay.patch"
 fails = "bench"
+
+# The Vt mix check must catch LVT cells swapped to SLVT until SLVT is 40%
+# of the logic cells.
+[[fault]]
+name = "slvt_over_limit"
+build = "openroad -no_init -exit tests/faults/swap_to_slvt.tcl"
+command = "make check-vt-mix"
+says = "over the specification's 35%"
+needs = ["build/flow/final.odb"]
+
+# The stage-balance check must catch a compare-stage bit whose D input comes
+# through a chain of 40 buffers.
+[[fault]]
+name = "cost_stage_stretched"
+build = "openroad -no_init -exit tests/faults/stretch_stage.tcl"
+command = "make check-stage-balance"
+says = "is outside 600 to 1000 ps"
+needs = ["build/flow/final.odb", "build/flow/final.spef"]
+
+# The clone check must catch a stage register loaded with 30 more buffers.
+[[fault]]
+name = "register_overloaded"
+build = "openroad -no_init -exit tests/faults/load_register.tcl"
+command = "make check-clones"
+says = "sinks, over the specification's 24"
+needs = ["build/flow/final.odb"]
+
+# The clone check must catch a clone copy cut out of its scan chain.
+[[fault]]
+name = "clone_unchained"
+build = "openroad -no_init -exit tests/faults/unchain_clone.tcl"
+command = "make check-clones"
+says = "is in no scan chain"
+needs = ["build/flow/final.odb"]
+
+# The port-clock check must catch a port register whose clock runs through
+# 16 more buffers.
+[[fault]]
+name = "port_clock_delayed"
+build = "openroad -no_init -exit tests/faults/delay_port_clock.tcl"
+command = "make check-port-clocks"
+says = "of insertion delay SS late, over 400 ps"
+needs = ["build/flow/final.odb", "build/flow/final.spef"]
+
+# The routed floorplan check must catch a signal wire that climbs above M7.
+[[fault]]
+name = "signal_wire_above_m7"
+build = "openroad -no_init -exit tests/faults/raise_signal_wire.tcl"
+command = "make check-routed-floorplan"
+says = "outside M1 to M7"
+needs = ["build/flow/final.odb"]
+
+# The bench must fail when the LFNST-off cost is taken at the last output
+# of a pass, so that the compare bound, which the cost unit registers a
+# cycle ahead, changes in the cycle of its use.
+[[fault]]
+name = "compare_bound_late"
+patch = "tests/faults/compare_bound_late.patch"
+fails = "bench"

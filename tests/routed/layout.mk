@@ -1,0 +1,13 @@
+# ROUTED LAYOUT
+# The floorplan and scan checks run again on the final database, with the
+# wires judged layer by layer. check-routed also gathers the other checks of
+# the routed block, so the fault entry calls this one by its own name.
+ROUTED_ODB = $(FLOW_DIR)/final.odb
+
+.PHONY: check-routed check-routed-floorplan
+
+check-routed: check-routed-floorplan
+
+check-routed-floorplan: final
+	mkdir -p $(FLOW_DIR)/logs
+	CHECKED_STAGE=routed CHECKED_ODB=$(ROUTED_ODB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_routed.log
