@@ -35,7 +35,7 @@ KEY_detail := $(call key,flow/detail.tcl $(COMMON) $(SDC),$(KEY_stitch))
 STAGES = floorplan grid scan place clone stitch detail
 stamp = $(STAMPS)/$(1).$(KEY_$(1))
 
-.PHONY: synth $(STAGES) ci-flow early check-floorplan image clean-flow
+.PHONY: synth $(STAGES) ci-flow early check-floorplan image route-image clean-flow
 
 synth: $(call stamp,synth)
 $(foreach stage,$(STAGES),$(eval $(stage): $(call stamp,$(stage))))
@@ -83,6 +83,10 @@ check-floorplan: detail
 # runs/place.png is drawn by this target and committed.
 image: detail
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/detail.def -rd image=runs/place.png
+
+# runs/route.png is drawn from the routed block by this target and committed.
+route-image: final
+	FLOW_DIR=$(FLOW_DIR) IMAGE=runs/route.png $(OPENROAD) flow/route_image.tcl
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -229,6 +229,11 @@ one carry-propagate add at its end, so the loop is one compressor level deep. Th
 dequantizer and the cost chain sit between passes on the latency path and get no spare stages.
 They must fit Q (9 at eight lanes, 11 at four) and the 13-cycle tail of the timing figures.
 Stage registers in these pipelines are named ``<name>_s<n>_q`` so that the stage-balance script can group them.
+A stage is one stage number in one unit instance, with every lane, bit and clone of its registers,
+and its figure is the worst clock-to-D path into any of them. Registers that only carry a sign,
+flag, offset or level along beside the arithmetic have short paths of their own and are listed
+under their stage without a verdict of their own. The forward lanes, the quantizer, the inverse
+array, the distortion unit and the cost unit are judged.
 
 The x_j broadcast register and the kernel word bytes feed every lane, so their fanout is far above
 24. They stay single registers in the RTL, and the flow clones them from placed timing by location
@@ -374,6 +379,9 @@ shift  10 ns   1        scan shift at 100 MHz
 =====  ======  =======  ==========================
 
 Setup is signed off at SS and hold at SS and FF, with 30 ps setup and 8 ps hold uncertainty and 5%
+OCV. The clock reaches the port registers within 400 ps at SS (late) and FF (early). The port
+budgets count from the mean arrival, so a port path can lose 5% of the insertion on each side to
+the derates, and 400 ps holds that within the 40 ps that the stage plan keeps for skew and clock
 OCV. The flow's own constraints leave scan_en free, so that hold repair sees the shift paths and
 the gated registers are timed. Only the sign-off modes hold scan_en by case analysis.
 
