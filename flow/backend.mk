@@ -5,17 +5,15 @@ BACKEND = flow/backend.tcl flow/checks.tcl
 KEY_cts := $(call key,flow/cts.tcl $(BACKEND) $(SDC),$(KEY_detail))
 KEY_route := $(call key,flow/route.tcl $(BACKEND) $(SDC),$(KEY_cts))
 KEY_droute := $(call key,flow/droute.tcl $(BACKEND),$(KEY_route))
-KEY_eco := $(call key,flow/eco.tcl $(BACKEND) $(SDC),$(KEY_droute))
-KEY_finish := $(call key,flow/finish.tcl $(BACKEND) $(SDC),$(KEY_eco))
+KEY_finish := $(call key,flow/finish.tcl $(BACKEND) $(SDC),$(KEY_droute))
 KEY_gds := $(call key,flow/backend.mk,$(KEY_finish))
 KEY_views := $(call key,flow/backend.mk flow/views.tcl flow/liberty.tcl flow/lfnst_views.sdc flow/lfnst_func.sdc $(BACKEND) $(SDC),$(KEY_finish))
 
-.PHONY: cts route droute eco final gds views
+.PHONY: cts route droute final gds views
 
 cts: $(call stamp,cts)
 route: $(call stamp,route)
 droute: $(call stamp,droute)
-eco: $(call stamp,eco)
 final: $(call stamp,finish)
 gds: $(call stamp,gds)
 views: $(call stamp,views)
@@ -23,8 +21,7 @@ views: $(call stamp,views)
 $(eval $(call own_stage,cts,detail))
 $(eval $(call own_stage,route,cts))
 $(eval $(call own_stage,droute,route))
-$(eval $(call own_stage,eco,droute))
-$(eval $(call own_stage,finish,eco))
+$(eval $(call own_stage,finish,droute))
 
 # GDS
 # KLayout reads the LEFs by paths relative to the DEF's folder, so the
