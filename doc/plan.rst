@@ -307,10 +307,11 @@ core at 54% (12,853 / 0.54)                                              23,800
 =======================================================================  =======
 
 A core of 23,800 um2 with a 2.16 um margin in a 3:2 die gives a die of about 194 x 130 um and a
-core of about 190 x 125 um. With the four-lane RTL the script counts 8,843 um2 of synthesized
-cells, 656 um2 of scan swap for 8,986 flops, 140 um2 of taps and 4,093 um2 of macros, and sets a
-die of 200.880 x 133.920 um with a core of 196.560 x 129.600 um (run place-9). The cells then fill about 44% of the area left beside the macros,
-which is the average that local density is judged against.
+core of about 190 x 125 um. With the current four-lane RTL the script counts 8,936 um2 of
+synthesized cells, 683 um2 of scan swap for 9,361 flops, 141 um2 of taps and 4,093 um2 of
+macros, and sets a die of 201.690 x 134.460 um (27,119 um2) with a core of 197.370 x 130.140 um
+(run route-3). The cells then fill about 44% of the area left beside the macros, which is the
+average that local density is judged against.
 
 ========================  =============================================  ===========  ==========
 macro                     place                                          orientation  pins face

@@ -22,7 +22,7 @@ route-1 at 20 ps), and the route stage another 80. Global route has no overflow,
    [INFO DRT-0199]   Number of violations = 0.
 
 ==============================  ============  ============  ============  ============
-figure (flow mode)              after CTS     after GRT     GRT, repaired extracted
+figure (flow mode)              after CTS     after GRT     repaired      extracted
 ==============================  ============  ============  ============  ============
 setup WNS                       -2.2 ps       -20.2 ps      +0.2 ps       +20.9 ps
 hold WNS, SS and FF             +1.6 ps       -12.0 ps      +6.7 ps       +5.5 ps

@@ -8,26 +8,31 @@ six are macros (ORFS, CORNER = WC), with a die of 197.262 x 131.490 um and a cor
 127.170 um. place-8 takes the RTL of commit e99e6a4, which synthesizes to 70,018 cells, with a die
 of 200.502 x 133.650 um and a core of 196.182 x 129.330 um.
 
-Timing is at SS with 5% OCV and 30 ps of setup uncertainty, on estimated wires with ideal clocks.
-WNS, TNS and hold are in the functional mode (scan_en held low) after detailed placement, unless
-the entry says otherwise. Overflow is the global placer's final density overflow, because no run
-has reached global routing, and so no run has a DRC count yet. Area is that of the standard cells
-and macros, with its share of the core.
+Timing is at SS with 5% OCV and 30 ps of setup uncertainty. For the placement runs it is on
+estimated wires with ideal clocks, in the functional mode (scan_en held low) after detailed
+placement, unless the entry says otherwise, and overflow is the global placer's final density
+overflow. For route-2 and route-3 timing is sign-off's, on the extracted block with the clock
+tree, with hold the worst of SS and FF in both modes, overflow is the global route's and DRC is
+the kit deck's count at sign-off. Area is that of the standard cells and macros, with its share of
+the core.
 
-=======  ===============================  =======  =========  ==========  =========  ========  ===  ===========
-run      state                            reached  WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC  area (um2)
-=======  ===============================  =======  =========  ==========  =========  ========  ===  ===========
-place-1  stages as first committed        detail   -68.1 (a)  -1,092 (a)  +20.9 (a)  0.098     --   13,083, 53%
-place-2  tie cells before buffer removal  detail   -33.2      -1,023      +17.5      0.098     --   13,154, 54%
-place-3  tie cells after buffer removal   detail   -13.8      -231        +19.7      0.099     --   13,275, 54%
-place-4  setup repair after legalization  detail   +3.1       0           +19.7      0.099     --   13,275, 54%
-place-5  placer target 53%                detail   +6.5       0           +18.5      0.098     --   13,280, 54%
-place-6  placer stops at 5% overflow      detail   +2.4       0           +19.7      0.050     --   13,281, 54%
-place-7  pin bands at about 45%           detail   +2.8       0           +18.3      0.049     --   13,273, 54%
-place-8  timing RTL, kernel store strips  detail   +1.3       0           +18.0      0.050     --   13,739, 54%
-route-1  clock tree, global route (c)     route    -37.1 (b)  -436 (b)    +2.5 (b)   0         --   14,947, 59%
-place-9  rate lookup in the quantizer     detail   +87.0      0           +18.9      0.050     --   13,730, 54%
-=======  ===============================  =======  =========  ==========  =========  ========  ===  ===========
+========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
+run       state                            reached  WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC  area (um2)
+========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
+place-1   stages as first committed        detail   -68.1 (a)  -1,092 (a)  +20.9 (a)  0.098     --   13,083, 53%
+place-2   tie cells before buffer removal  detail   -33.2      -1,023      +17.5      0.098     --   13,154, 54%
+place-3   tie cells after buffer removal   detail   -13.8      -231        +19.7      0.099     --   13,275, 54%
+place-4   setup repair after legalization  detail   +3.1       0           +19.7      0.099     --   13,275, 54%
+place-5   placer target 53%                detail   +6.5       0           +18.5      0.098     --   13,280, 54%
+place-6   placer stops at 5% overflow      detail   +2.4       0           +19.7      0.050     --   13,281, 54%
+place-7   pin bands at about 45%           detail   +2.8       0           +18.3      0.049     --   13,273, 54%
+place-8   timing RTL, kernel store strips  detail   +1.3       0           +18.0      0.050     --   13,739, 54%
+route-1   clock tree, global route (c)     route    -37.1 (b)  -436 (b)    +2.5 (b)   0         --   14,947, 59%
+place-9   rate lookup in the quantizer     detail   +87.0      0           +18.9      0.050     --   13,730, 54%
+route-2   first pass to sign-off           signoff  +22.1      0           +5.5       0         0    14,395, 57% (d)
+place-10  stage-balance RTL                detail   +106.2     0           +17.5      --        --   13,867, 54%
+route-3   stage-balance RTL to sign-off    signoff  +52.3      0           +1.5       0         0    14,536, 57% (d)
+========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
 
@@ -35,10 +40,14 @@ place-9  rate lookup in the quantizer     detail   +87.0      0           +18.9 
 
 (c) Its detailed route had 2,209 markers after the second pass and had not ended.
 
+(d) For route-2 and route-3, area at the end of the route stage, before fill.
+
 place-1 to place-7 were made on the RTL of commit b443089, and place-7 is the flow of commit
 4983e0a. place-8 is the flow of commit 913d05b, route-1 that of commit 9189480, and place-9 the
-RTL and flow of commit 9350a09. Each entry has a record of its own in this folder, named after
-the run. place.png is drawn from place-9 by flow/layout_image.py, as ``make image`` does.
+RTL and flow of commit 9350a09. route-2 is the RTL of commit 6b53c9d with the flow of commit
+a62a416, place-10 the RTL of commit 04b558d, and route-3 the RTL and flow of commit cbb28aa. Each entry has a record of its own in this folder, named after
+the run. place.png is drawn from place-9 by flow/layout_image.py, as ``make image`` does, and
+route.png from route-3 by flow/route_image.tcl, as ``make route-image`` does.
 
 Stage times
 ===========
