@@ -109,7 +109,16 @@ The checks that failed:
      note: every difference comes through those registers: rebuild if the RTL changed; if synthesis
      moved or recoded them, keep their names or list them in [[retimed]]
 
-  The outputs are now proved equal to the RTL, and the bench passes on the final netlist.
+  The outputs are now proved equal to the RTL, and the bench passes on the final netlist. Trials
+  of the check on route-2's netlist found the cause. The synthesized netlist passes, and so does
+  the final one once every load that lies inside a register's own sequential loop is moved from
+  its clones back onto the register (74 loads, with 15 inverters). The clone stage splits loads
+  by location and gives such loop loads to the clones, for example::
+
+     fwd_tick_line_q[3][0] reads fwd_tick_line_q[2][0]$_DFF_P__clone605
+     serial_select_q[2] reads serial_select_q[1]$_SDFFE_PP0P__clone483
+
+  and the check cannot pair a clone on its register's own loop.
 
 Our own checks on the same database, each from ``make`` with its log in build/checks:
 
