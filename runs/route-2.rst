@@ -86,5 +86,6 @@ lengthens.
 Unchecked
 =========
 
-ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no
+The DRC deck ran on a sample of the die's windows that sign-off draws at random. ASAP7 has no
+LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no
 device. The macros have only typical timing views, so their paths are estimates at SS and FF.

@@ -76,7 +76,7 @@ setup WNS, func, SS / TT / FF          +52.3 / +208.9 / +284.8 ps
 hold WNS, func and shift, SS / FF      +14.8 / +1.5 ps
 setup WNS, shift, SS                   +440.7 ps
 clock skew, port skew, clock slew      51.3 ps, 29.7 ps (limit 50 ps), 55.2 ps (limit 60 ps)
-DRC (kit deck) and router markers      0 and 0
+DRC (kit deck) and router markers      0 (59 of 294 windows sampled) and 0
 LVS (traced)                           0 opens, 0 shorts, 241 port labels in place
 static IR drop, VDD and VSS            0.98% and 0.97% (limit 2%)
 power, workload at TT                  57.9 mW, of which 36.3 mW in the macros
@@ -142,5 +142,6 @@ once the tree, the repair buffers and the hold buffers are in. Neither is judged
 Unchecked
 =========
 
-ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted
+The DRC deck ran on 59 of the die's 294 windows, which sign-off draws at random, and 28,737
+markers in 17 rules that stock blocks also break were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted
 no device. The macros have only typical timing views, so their paths are estimates at SS and FF.
