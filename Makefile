@@ -104,7 +104,7 @@ model-test:
 bench-check:
 	signoff run signoff/lfnst.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
-ci: model-test xprop bench-check ci-flow early check-floorplan
+ci: model-test carry-proof xprop bench-check ci-flow early check-floorplan
 
 # FOUR-STATE AND SCAN SIMULATIONS
 # Both read the kit's cell models from the platform in place. XPROP_RTL and
@@ -116,7 +116,11 @@ XPROP_DIR ?= $(VERIF_DIR)/xprop
 SCAN_ODB ?= $(FLOW_DIR)/detail.odb
 SCAN_DIR ?= $(VERIF_DIR)/scan
 
-.PHONY: xprop scan-sim
+.PHONY: xprop scan-sim carry-proof
+
+# The carry-row bits that the RTL does not store are always zero (SAT proofs).
+carry-proof:
+	tests/formal/carry_rows.sh rtl $(VERIF_DIR)/formal
 
 xprop:
 	mkdir -p $(XPROP_DIR)

@@ -54,13 +54,13 @@ module lfnst_cost #(
     end
   endgenerate
 
-  // The carry row of a carry-save tree is shifted up one place, so its bit 0
-  // is always zero and is not stored.
+  // Bits 1:0 of the carry row are always zero while those of the fed-back row
+  // are (a proof in tests/formal), so they are not stored.
   reg [15:0] rate_sum_s1_q;
-  reg [15:1] rate_carry_s1_q;
+  reg [15:2] rate_carry_s1_q;
 
   wire [15:0] rate_feedback_sum = rate_first ? 16'd0 : rate_sum_s1_q;
-  wire [15:0] rate_feedback_carry = rate_first ? 16'd0 : {rate_carry_s1_q, 1'b0};
+  wire [15:0] rate_feedback_carry = rate_first ? 16'd0 : {rate_carry_s1_q, 2'b00};
   wire [15:0] rate_next_sum;
   wire [15:0] rate_next_carry;
 
@@ -75,7 +75,7 @@ module lfnst_cost #(
   always @(posedge clk) begin
     if (rate_valid) begin
       rate_sum_s1_q <= rate_next_sum;
-      rate_carry_s1_q <= rate_next_carry[15:1];
+      rate_carry_s1_q <= rate_next_carry[15:2];
     end
   end
 
@@ -107,7 +107,7 @@ module lfnst_cost #(
     .WIDTH(34)
   ) carry_booth (
     .multiplier({2'b00, lambda}),
-    .multiplicand({1'b0, rate_carry_s1_q, 1'b0}),
+    .multiplicand({1'b0, rate_carry_s1_q, 2'b00}),
     .negate(1'b0),
     .rows(carry_rows)
   );

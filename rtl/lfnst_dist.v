@@ -73,11 +73,13 @@ module lfnst_dist (
   // STAGE 2: SQUARE AND ACCUMULATE
   // A pass starts from the zeroed-coefficient energy and its own rate term.
   reg [42:0] dist_sum_s2_q;
-  reg [42:0] dist_carry_s2_q;
+  // Bits 1:0 of the carry row are always zero, whatever the fed-back row holds
+  // (a proof in tests/formal), so they are not stored.
+  reg [42:2] dist_carry_s2_q;
 
   wire [10*43-1:0] square_rows;
   wire [42:0]      feedback_sum = square_first ? {3'd0, energy_zero} : dist_sum_s2_q;
-  wire [42:0]      feedback_carry = square_first ? {4'd0, rate_term} : dist_carry_s2_q;
+  wire [42:0]      feedback_carry = square_first ? {4'd0, rate_term} : {dist_carry_s2_q, 2'b00};
   wire [42:0]      next_sum;
   wire [42:0]      next_carry;
 
@@ -103,11 +105,11 @@ module lfnst_dist (
   always @(posedge clk) begin
     if (square_valid) begin
       dist_sum_s2_q <= next_sum;
-      dist_carry_s2_q <= next_carry;
+      dist_carry_s2_q <= next_carry[42:2];
     end
   end
 
   assign dist_sum = dist_sum_s2_q;
-  assign dist_carry = dist_carry_s2_q;
+  assign dist_carry = {dist_carry_s2_q, 2'b00};
 
 endmodule

@@ -55,17 +55,19 @@ module lfnst_fwd_lane #(
   generate
     for (bank = 0; bank < GROUPS; bank = bank + 1) begin : banks
       reg [WIDTH-1:0] acc_sum_s1_q;
-      reg [WIDTH-1:0] acc_carry_s1_q;
+      // Bits 2:0 of the carry row are always zero while those of the fed-back
+      // row are (a proof in tests/formal), so they are not stored.
+      reg [WIDTH-1:3] acc_carry_s1_q;
       reg             low_carry_s1_q;
 
       always @(posedge bank_clk[bank]) begin
         acc_sum_s1_q <= next_sum;
-        acc_carry_s1_q <= next_carry;
+        acc_carry_s1_q <= next_carry[WIDTH-1:3];
         low_carry_s1_q <= low_total[7];
       end
 
       assign acc_sum[bank*WIDTH +: WIDTH] = acc_sum_s1_q;
-      assign acc_carry[bank*WIDTH +: WIDTH] = acc_carry_s1_q;
+      assign acc_carry[bank*WIDTH +: WIDTH] = {acc_carry_s1_q, 3'b000};
       assign low_carry[bank] = low_carry_s1_q;
     end
   endgenerate
