@@ -11,6 +11,7 @@
     "rtl/lfnst_kernel_store.v",
     "rtl/lfnst_fwd_array.v",
     "rtl/lfnst_fwd_lane.v",
+    "rtl/lfnst_select_register.v",
     "rtl/lfnst_quant.v",
     "rtl/lfnst_inv_array.v",
     "rtl/lfnst_dist.v",

@@ -73,27 +73,33 @@ module lfnst_fwd_array #(
       );
 
       // Every lane keeps its own one-hot copy of the read select, so that the
-      // select reaches the bank multiplexer without a long buffer tree.
-      reg [GROUPS-1:0]  read_select_q;
+      // select reaches the bank multiplexer without a long buffer tree. The
+      // copy is a module of its own, because synthesis merges equal registers
+      // within a module, and the flow's clones of one merged register then
+      // serve every lane.
+      wire [GROUPS-1:0] read_select;
       reg [21:0]        read_sum;
       reg [21:0]        read_carry;
       reg               read_low_carry;
-      integer           select_index;
       integer           bank_index;
 
-      always @(posedge clk) begin
-        for (select_index = 0; select_index < GROUPS; select_index = select_index + 1)
-          read_select_q[select_index] <= read_group == select_index;
-      end
+      lfnst_select_register #(
+        .GROUPS(GROUPS),
+        .GROUP_BITS(GROUP_BITS)
+      ) read_select_register (
+        .clk(clk),
+        .group(read_group),
+        .select(read_select)
+      );
 
       always @(*) begin
         read_sum = 22'd0;
         read_carry = 22'd0;
         read_low_carry = 1'b0;
         for (bank_index = 0; bank_index < GROUPS; bank_index = bank_index + 1) begin
-          read_sum = read_sum | (lane_sum[bank_index*WIDTH+7 +: 22] & {22{read_select_q[bank_index]}});
-          read_carry = read_carry | (lane_carry[bank_index*WIDTH+7 +: 22] & {22{read_select_q[bank_index]}});
-          read_low_carry = read_low_carry | (lane_low_carry[bank_index] & read_select_q[bank_index]);
+          read_sum = read_sum | (lane_sum[bank_index*WIDTH+7 +: 22] & {22{read_select[bank_index]}});
+          read_carry = read_carry | (lane_carry[bank_index*WIDTH+7 +: 22] & {22{read_select[bank_index]}});
+          read_low_carry = read_low_carry | (lane_low_carry[bank_index] & read_select[bank_index]);
         end
       end
 
