@@ -47,6 +47,115 @@ proc centre_of {leaves} {
   return [list [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]]
 }
 
+# LOOPS
+# A copy that feeds back into its own register's loop (an enable's hold mux,
+# a counter, the sequencer's tick lines and handshakes) makes the register
+# and its copies depend on each other, and sign-off's rtl check then pairs
+# none of them with the RTL. Such loads stay on the register. The fan-in of
+# every register is traced once, before any copy is made.
+set fan_in [dict create]
+set sources [dict create]
+foreach register [$block getInsts] {
+  if {![is_flop $register]} continue
+  set cells [dict create $register 1]
+  set nets [list [[$register findITerm D] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [dict exists $cells $inst]} continue
+        dict set cells $inst 1
+        if {[is_flop $inst]} {
+          dict lappend sources $register $inst
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  dict set fan_in $register $cells
+}
+
+# Loops are the strongly connected groups of the register graph (Tarjan).
+set index [dict create]
+set lowest [dict create]
+set on_stack [dict create]
+set order 0
+set stack {}
+set group_of [dict create]
+set members [dict create]
+dict for {root _} $fan_in {
+  if {[dict exists $index $root]} continue
+  dict set index $root $order
+  dict set lowest $root $order
+  incr order
+  lappend stack $root
+  dict set on_stack $root 1
+  set work [list [list $root 0]]
+  while {[llength $work]} {
+    lassign [lindex $work end] node next_source
+    set node_sources [expr {[dict exists $sources $node] ? [dict get $sources $node] : {}}]
+    if {$next_source < [llength $node_sources]} {
+      lset work end 1 [expr {$next_source + 1}]
+      set other [lindex $node_sources $next_source]
+      if {![dict exists $index $other]} {
+        dict set index $other $order
+        dict set lowest $other $order
+        incr order
+        lappend stack $other
+        dict set on_stack $other 1
+        lappend work [list $other 0]
+      } elseif {[dict exists $on_stack $other]} {
+        dict set lowest $node [expr {min([dict get $lowest $node], [dict get $index $other])}]
+      }
+      continue
+    }
+    set work [lrange $work 0 end-1]
+    if {[llength $work]} {
+      set parent [lindex $work end 0]
+      dict set lowest $parent [expr {min([dict get $lowest $parent], [dict get $lowest $node])}]
+    }
+    if {[dict get $lowest $node] == [dict get $index $node]} {
+      set group {}
+      while {1} {
+        set other [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        dict unset on_stack $other
+        lappend group $other
+        dict set group_of $other $node
+        if {$other eq $node} break
+      }
+      dict set members $node $group
+    }
+  }
+}
+
+# Cells and register D pins in the fan-in of every register on a loop
+# through this one, itself included.
+set loops [dict create]
+proc loop_cells {register} {
+  global fan_in sources group_of members loops
+  set group [dict get $group_of $register]
+  if {![dict exists $loops $group]} {
+    set cells [dict create]
+    set looped [dict get $members $group]
+    if {[llength $looped] > 1 || ([dict exists $sources $register] && $register in [dict get $sources $register])} {
+      foreach other $looped {
+        set cells [dict merge $cells [dict get $fan_in $other]]
+      }
+    }
+    dict set loops $group $cells
+  }
+  return [dict get $loops $group]
+}
+
 # CLONING
 # A register over the limit is copied, one copy for each cluster of sinks,
 # and each copy is placed at the centre of its cluster. The copies are real
@@ -58,10 +167,11 @@ set clones 0
 set cloned 0
 # A register that feeds a cloned one gains the copies' D pins, so the count
 # is taken again after each pass.
+set kept [dict create]
 for {set pass 1} {1} {incr pass} {
   set over {}
   foreach inst [$block getInsts] {
-    if {![is_flop $inst] || $inst in $synchronizer} continue
+    if {![is_flop $inst] || $inst in $synchronizer || [dict exists $kept $inst]} continue
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} continue
     set repeaters {}
@@ -94,14 +204,54 @@ for {set pass 1} {1} {incr pass} {
       }
     }
 
-    set groups [split_loads $leaves [expr {([llength $leaves] + $limit - 1) / $limit}]]
-    lassign [$register getLocation] register_x register_y
-    set distances {}
-    foreach group $groups {
-      lassign [centre_of $group] x y
-      lappend distances [expr {abs($x - $register_x) + abs($y - $register_y)}]
+    # Loop loads go to the register's own group. A copy carries the name of
+    # the register that it was made from, so a copy cloned again in a later
+    # pass finds that register's loops. The D pin of a copy is no loop load,
+    # because copies drive no loop loads of their own: counting it would clone
+    # every register upstream of a cloned one again.
+    set original [$block findInst [regsub {(_clone[0-9]+)+$} $name ""]]
+    set cells [loop_cells $original]
+    set looped {}
+    set others {}
+    foreach leaf $leaves {
+      set pin [lindex $leaf 0]
+      set inst [expr {[string match *dbITerm $pin] ? [$pin getInst] : ""}]
+      if {$inst ne "" && [is_flop $inst]} {
+        set on_loop [expr {[[$pin getMTerm] getName] eq "D" && [dict exists $cells $inst]}]
+      } else {
+        set on_loop [expr {$inst ne "" && [dict exists $cells $inst]}]
+      }
+      if {$on_loop} {
+        lappend looped $leaf
+      } else {
+        lappend others $leaf
+      }
     }
-    set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    # A register with more loop loads than the limit keeps them all, behind
+    # the buffers of the later repair, and the copies take the rest.
+    if {[llength $looped] >= $limit} {
+      utl::warn FLW 41 "[llength $looped] loop loads on $name stay on the register, over the limit of $limit"
+      set groups [list $looped]
+      if {[llength $others]} {
+        lappend groups {*}[split_loads $others [expr {([llength $others] + $limit - 1) / $limit}]]
+      }
+      set nearest 0
+      dict set kept $register 1
+    } else {
+      set count [expr {([llength $leaves] + $limit - 1) / $limit}]
+      while {([llength $others] + $count - 1) / $count + [llength $looped] > $limit} {
+        incr count
+      }
+      set groups [split_loads $others $count]
+      lassign [$register getLocation] register_x register_y
+      set distances {}
+      foreach group $groups {
+        lassign [centre_of $group] x y
+        lappend distances [expr {abs($x - $register_x) + abs($y - $register_y)}]
+      }
+      set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+      lset groups $nearest [concat [lindex $groups $nearest] $looped]
+    }
 
     set index 0
     foreach group $groups {
