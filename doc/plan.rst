@@ -228,6 +228,12 @@ The accumulators loop on themselves every cycle. They stay in carry-save form th
 one carry-propagate add at its end, so the loop is one compressor level deep. The quantizer,
 dequantizer and the cost chain sit between passes on the latency path and get no spare stages.
 They must fit Q (9 at eight lanes, 11 at four) and the 13-cycle tail of the timing figures.
+
+The carry row of a carry-save tree is shifted up by one place at each compressor level, so its low
+bits are zero whenever those of the row fed back are. We store only the bits above them: bits 28 to 3
+of the forward accumulators, 42 to 2 of the distortion sum and 15 to 2 of the rate sum. A SAT proof
+on each unit (``make carry-proof``) shows that the tree's next carry row has these low bits zero for
+every input and register value, and that one bit more is not.
 Stage registers in these pipelines are named ``<name>_s<n>_q`` so that the stage-balance script can group them.
 A stage is one stage number in one unit instance, with every lane, bit and clone of its registers,
 and its figure is the worst clock-to-D path into any of them. Registers that only carry a sign,
@@ -237,7 +243,10 @@ array, the distortion unit and the cost unit are judged.
 
 The x_j broadcast register and the kernel word bytes feed every lane, so their fanout is far above
 24. They stay single registers in the RTL, and the flow clones them from placed timing by location
-and keeps the clones in scan and equivalence.
+and keeps the clones in scan and equivalence. A load that lies in the register's own sequential
+loop (a hold mux, a counter, the sequencer's tick lines and handshakes) stays on the register, since
+a clone inside that loop leaves the register and the clone each defined through the other, and the
+comparison with the RTL cannot pair them.
 
 Memories
 ========

@@ -74,6 +74,14 @@ patch = "tests/xprop/formatter_lost_reset.patch"
 command = "make xprop"
 says = "XPROP FAIL"
 
+# The carry-row proof must fail when a forward bank stores its whole carry
+# row and feeds it back.
+[[fault]]
+name = "carry_row_stored"
+patch = "tests/formal/carry_row_stored.patch"
+command = "make carry-proof"
+says = "CARRY FAIL"
+
 # The scan shift simulation must see a chain cut by one flop whose scan
 # enable is tied low.
 [[fault]]
