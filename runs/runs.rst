@@ -11,7 +11,7 @@ of 200.502 x 133.650 um and a core of 196.182 x 129.330 um.
 Timing is at SS with 5% OCV and 30 ps of setup uncertainty. For the placement runs it is on
 estimated wires with ideal clocks, in the functional mode (scan_en held low) after detailed
 placement, unless the entry says otherwise, and overflow is the global placer's final density
-overflow. For route-2 and route-3 timing is sign-off's, on the extracted block with the clock
+overflow. For route-2 to route-4 timing is sign-off's, on the extracted block with the clock
 tree, with hold the worst of SS and FF in both modes, overflow is the global route's and DRC is
 the kit deck's count at sign-off. Area is that of the standard cells and macros, with its share of
 the core.
@@ -32,6 +32,7 @@ place-9   rate lookup in the quantizer     detail   +87.0      0           +18.9
 route-2   first pass to sign-off           signoff  +22.1      0           +5.5       0         0    14,395, 57% (d)
 place-10  stage-balance RTL                detail   +106.2     0           +17.5      --        --   13,867, 54%
 route-3   stage-balance RTL to sign-off    signoff  +52.3      0           +1.5       0         0    14,536, 57% (d)
+route-4   frozen RTL, loop-aware clones    signoff  +17.2      0           +6.2       0         0    14,736, 57% (d)
 ========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
@@ -40,14 +41,15 @@ route-3   stage-balance RTL to sign-off    signoff  +52.3      0           +1.5 
 
 (c) Its detailed route had 2,209 markers after the second pass and had not ended.
 
-(d) For route-2 and route-3, area at the end of the route stage, before fill.
+(d) For route-2 to route-4, area at the end of the route stage, before fill.
 
 place-1 to place-7 were made on the RTL of commit b443089, and place-7 is the flow of commit
 4983e0a. place-8 is the flow of commit 913d05b, route-1 that of commit 9189480, and place-9 the
 RTL and flow of commit 9350a09. route-2 is the RTL of commit 6b53c9d with the flow of commit
-a62a416, place-10 the RTL of commit 04b558d, and route-3 the RTL and flow of commit cbb28aa. Each entry has a record of its own in this folder, named after
+a62a416, place-10 the RTL of commit 04b558d, route-3 the RTL and flow of commit cbb28aa, and
+route-4 those of commit 80fbc7c. Each entry has a record of its own in this folder, named after
 the run. place.png is drawn from place-9 by flow/layout_image.py, as ``make image`` does, and
-route.png from route-3 by flow/route_image.tcl, as ``make route-image`` does.
+route.png from route-4 by flow/route_image.tcl, as ``make route-image`` does.
 
 Stage times
 ===========
@@ -95,4 +97,5 @@ coefficient buffer A moved off core    ``[ERROR FLW-0024] macro coef_buffer/copy
 one cell's VDD pin disconnected        ``[ERROR FLW-0028] 1 supply pins are not connected``
 kernel store A turned to R0 (fault)    ``FAIL core/kernel_store/store_a is R0, not MY``
                                        ``FAIL no blockage in front of the pins of core/kernel_store/store_a``
+whole carry row stored (fault)         ``CARRY MISS  fwd_lane: next_carry[2:0] refuted, expected proved``
 =====================================  ======================================================================

@@ -2,18 +2,18 @@ name,figure,value
 lfnst,bench_candidate_interval_cycles,384
 lfnst,bench_lanes,4
 lfnst,bench_result_latency_cycles,597
-lfnst,cell_area_um2,10341.8
+lfnst,cell_area_um2,10541.8
 lfnst,core_area_um2,25685.7
 lfnst,die_area_um2,27119.2
 lfnst,excepted_endpoints,4
 lfnst,exceptions,4
-lfnst,hold_slack_ns,0.001546
+lfnst,hold_slack_ns,0.006231
 lfnst,interval_times_lanes,1536
 lfnst,latency_beyond_32_times_lanes,2260
 lfnst,max_delays_ns,0.5
 lfnst,period_ns,1
-lfnst,power_mw,57.8711
-lfnst,setup_slack_ns,0.052256
-lfnst,synth_cells,69862
-lfnst,timed_endpoints,40966
-lfnst,wire_length_um,425276
+lfnst,power_mw,57.6075
+lfnst,setup_slack_ns,0.017226
+lfnst,synth_cells,69834
+lfnst,timed_endpoints,40778
+lfnst,wire_length_um,417597
