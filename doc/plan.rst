@@ -316,10 +316,10 @@ core at 54% (12,853 / 0.54)                                              23,800
 =======================================================================  =======
 
 A core of 23,800 um2 with a 2.16 um margin in a 3:2 die gives a die of about 194 x 130 um and a
-core of about 190 x 125 um. With the current four-lane RTL the script counts 8,936 um2 of
-synthesized cells, 683 um2 of scan swap for 9,361 flops, 141 um2 of taps and 4,093 um2 of
+core of about 190 x 125 um. With the frozen four-lane RTL the script counts 8,929 um2 of
+synthesized cells, 681 um2 of scan swap for 9,322 flops, 141 um2 of taps and 4,093 um2 of
 macros, and sets a die of 201.690 x 134.460 um (27,119 um2) with a core of 197.370 x 130.140 um
-(run route-3). The cells then fill about 44% of the area left beside the macros, which is the
+(run route-4). The cells then fill about 44% of the area left beside the macros, which is the
 average that local density is judged against.
 
 ========================  =============================================  ===========  ==========
