@@ -129,6 +129,11 @@ The checks that failed:
   The patch now has that line, and the fault was seen failing by hand before the run (``CARRY
   FAIL``). The two clone-check faults wait on the ready_q miss below.
 
+With the pending list updated, ``signoff run --only electrical,faults`` on the same build ended
+``SIGNOFF PARTIAL`` with both checks OPEN: the capacitance pin and the two clone-check faults
+stand under their pending rows, and carry_row_stored passed (10 of 12 fault entries). The whole
+run was not repeated.
+
 Our own checks on the same database, each from ``make`` with its log in build/checks:
 
 ======================  ========  ==========================================================
