@@ -6,7 +6,7 @@ The plan was reviewed before design work by working concrete cases through it. E
 has its failing case, the fix now in the Sintra-LFNST specification and the test or run that
 covers it, with its result. DR-13 to DR-15 came from a second reading of the corrected plan. The
 bench results are from ``signoff run --only lock,design,bench,coverage,mutants`` on the four-lane
-RTL, the placement results from run place-7, and the routed results from runs route-4 and route-8
+RTL, the placement results from run place-7, and the routed results from runs route-4, route-8 and route-10
 and their whole sign-off runs (runs/runs.rst).
 
 .. list-table::
@@ -65,7 +65,7 @@ and their whole sign-off runs (runs/runs.rst).
      - bench run reset and the four-state run (make xprop, 7,731 port checks, no unknown),
        pass; the four-state run fails on the fault formatter_lost_reset. Sign-off's gatesim runs
        the bench on the synthesized and final netlists from three random starts and from all
-       ones, 24 of 24 runs pass (route-8)
+       ones, 24 of 24 runs pass (route-10)
    * - DR-7
      - After a reset of the engine alone, H1 was taken as H0, and configuration data without its
        header had no defined outcome.
@@ -86,14 +86,14 @@ and their whole sign-off runs (runs/runs.rst).
      - The flow's constraints leave scan_en free, and only mode func sets it.
      - scan shift simulation on the placed and the final database (make scan-sim and
        scan-sim-final, 8 chains, no mismatch), pass; sign-off hold in mode shift at FF +6.8 ps
-       (route-8), pass
+       (route-10), pass
    * - DR-10
      - Stages of 650 to 900 ps did not fit. Setup, uncertainty and 5% OCV leave about 800 ps of
        logic, so 900 ps missed by about 80 ps.
      - high
      - Stages of 630 to 860 ps clock to D, balanced by moving carry-save levels.
      - placement timing at SS, WNS +2.8 ps (place-7), pass; stage-balance report on the routed
-       database (make check-stage-balance, route-8), all 18 stages from 661.7 to 882.5 ps,
+       database (make check-stage-balance, route-10), all 18 stages from 661.7 to 882.5 ps,
        pass. route-2 failed it with the inverse accumulator at 517.7 ps, before the
        stage-balance RTL
    * - DR-11
@@ -104,13 +104,13 @@ and their whole sign-off runs (runs/runs.rst).
        the quantizer and rate table to the array halves.
      - peak 10 um bin 59.8% after placement (place-7) and the layout picture runs/place.png;
        global route with no overflow, M2 at 50.4% and M3 at 36.5% (route-4), and detailed route
-       with no marker (route-8), pass
+       with no marker (route-10), pass
    * - DR-12
      - 54% taken from the synthesized area became about 58% after the scan swap and taps.
      - medium
      - The core is sized from the cells after the scan swap, with taps, plus macros.
      - floorplan utilization check in CI, 53.9% at the floorplan and 54.1% placed (place-7),
-       pass; 51.7% routed with fill left out (route-8)
+       pass; 51.7% routed with fill left out (route-10)
    * - DR-13
      - Blocks with odd log2 area came back at half amplitude, because the extra dequantization
        shift had no counterpart in the quantizer. r = 1, qP = 24, t = 2, f = 171, y = 10000 gave

@@ -7,10 +7,10 @@ sends it candidates and takes its results. It runs on the core clock at 1.0 GHz 
 as GDS, LEF, Liberty at SS and FF, a netlist, SPEF and SDC. The port behaviour is specified in the
 Sintra-LFNST interface document. These notes cover what the core and the chip need around it.
 
-Unless a figure names another run, it comes from run route-8, the current RTL routed and taken
-through sign-off. The views in views/ are those of run route-9, route-8's routed block after the
-ECO stage of the current flow, and the figures quoted from the views are theirs. These notes
-take their final figures from the release run.
+Unless a figure names another run, it comes from run route-10, the closing run, in which the
+block passed sign-off (commit 852cf47). The views in views/ are route-10's, which equal those of
+the earlier run route-9 byte for byte. These notes take their final figures from the release
+run.
 
 Views
 =====
@@ -39,7 +39,7 @@ How to read them:
   over the block on M8 and M9 only.
 - Each Liberty file has one cell and times every port against the clk pin, with the block's clock
   tree inside the arcs. Inputs therefore show negative setup and positive hold, and outputs a
-  clock-to-output that includes the insertion delay. In route-9's SS view, for example, cand_data
+  clock-to-output that includes the insertion delay. In route-10's SS view, for example, cand_data
   has setup -135 to -3 ps and hold 84 to 169 ps, and res_data has 350 to 452 ps clock-to-output
   at 5.76 fF. res_data[143] is always 0 and has no arc. The clk pin carries the tree's insertion
   delay as min_clock_tree_path and max_clock_tree_path.
@@ -47,7 +47,7 @@ How to read them:
   derates, and each corner in a session of its own. The chip applies its own environment.
 - Each Liberty arc at an output gives the latest clock-to-output at its corner, since the model
   writer keeps only the latest arrival. For hold the top must take the earliest figures, which
-  flat timing of route-9 gives at FF as 238.9 ps on res_valid and 196.1 ps on res_data[12], the
+  flat timing of route-10 gives at FF as 238.9 ps on res_valid and 196.1 ps on res_data[12], the
   earliest res_data bit, where the view gives 364.0 ps and 206.4 ps. ``make check-views`` prints
   the gap of every output at both corners.
 - The SPEF is a single extraction. The kit has one set of RC rules, so the slow and fast corners
@@ -107,7 +107,7 @@ scan_out                            out        400 ps            0 ps
 ==================================  =========  ================  ================
 
 In shift mode every port has 4.0 ns outside. rst_n has no budget, because it is asynchronous and
-the block bounds its own path to the first synchronizer flop at 500 ps. In route-8 every port path
+the block bounds its own path to the first synchronizer flop at 500 ps. In route-10 every port path
 met these budgets at SS and FF. The tightest output paths were cand_ready with 124.9 ps of setup
 margin at SS and res_data[12] with 30.6 ps of hold margin at FF.
 
@@ -129,10 +129,10 @@ SS, late   299.6 ps               274.5 to 309.9 ps       at most 25.2 ps
 FF, early  155.7 ps               139.6 to 162.9 ps       at most 16.0 ps
 =========  =====================  ======================  ===================
 
-The figures come from our port-clock check on route-8's extracted block, with the 5% derates.
+The figures come from our port-clock check on route-10's extracted block, with the 5% derates.
 Sign-off, which times the clock without them, gives 277.3 ps at SS and 168.2 ps at FF for the
 mean and at most 25.8 ps of port skew. The
-Liberty views give the same tree as max_clock_tree_path and min_clock_tree_path on clk (route-9:
+Liberty views give the same tree as max_clock_tree_path and min_clock_tree_path on clk (route-10:
 293.4 ps rise late at SS, 138.2 ps rise early at FF), which a tree builder that balances macro
 insertion delay can read. Each picosecond of mismatch moves from one side of every port budget to
 the other, and the inputs have no hold margin to give beyond the 0 ps budget.
@@ -234,7 +234,7 @@ The drops of the levels add, so the chip's grid down to our M7 pins must stay wi
 remaining 1.0% per rail at our load if the 2% is to hold from the chip's supply to our cells.
 
 The sustained workload of the bench (run workload, 25.8 us, the configuration load and 76
-candidates) takes 56.9 mW at TT on route-8:
+candidates) takes 56.9 mW at TT on route-10:
 
 ==============================  =========
 part                            power

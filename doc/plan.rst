@@ -337,7 +337,7 @@ core of about 190 x 125 um. With the frozen four-lane RTL the script counts 8,92
 synthesized cells, 681 um2 of scan swap for 9,322 flops, 141 um2 of taps and 4,093 um2 of
 macros, and sets a die of 201.690 x 134.460 um (27,119 um2) with a core of 197.370 x 130.140 um
 (run route-4). That outline is now fixed. With the arithmetic helpers folded in synthesis, the
-netlist of run route-8 gives 61,422 synthesized cells, 9,099 registers and 64,070 placed cells,
+netlist of run route-10 gives 61,422 synthesized cells, 9,099 registers and 64,070 placed cells,
 which fill 51.7% of the core with the macros (sign-off's placement figures). The cells then fill
 about 42% of the area left beside the macros, which is the average that local density is judged
 against.
@@ -371,7 +371,7 @@ in the south-west, the quantizer across the middle and under the east half of th
 and cost, distortion and the formatter in the south-east beside the result buffers and the result
 pins. The kernel word registers sit in the channel as planned. Local placement density stays under
 60% on the placed database (55.1% in run place-13), and reaches 62.9% in one bin once the tree and
-its buffers are in (route-8).
+its buffers are in (route-10).
 
 All 220 data pins are on the south edge on M5, on the M5 tracks. The 74 candidate-stream pins
 spread over 4% to 46% of the die width (about 1.1 um apart) and the 146 result-stream pins over
@@ -457,6 +457,6 @@ instrumented copy of the RTL and found no difference that can reach the ports wi
 
 The instrumented check was made before the rate lookup moved into the last quantizer stage, and
 the same four survivors remain after the move. These are weaknesses of the bench as a detector,
-not faults of the design, and they stay listed. In run route-8 the bench caught 28 of 30 (19 of 20
+not faults of the design, and they stay listed. In run route-10 the bench caught 28 of 30 (19 of 20
 in control), and the three survivors were the first, second and fourth above.
 

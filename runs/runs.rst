@@ -42,6 +42,7 @@ route-7   ECO stage on route-6, new views  signoff  +46.0      0           +6.7 
 place-14  two read select copies a lane    detail   +70.4      0           +22.6      --        --   --
 route-8   current RTL to sign-off          signoff  +47.3      0           +6.8       0         0    13,269, 52% (d)
 route-9   route-8 with the current ECO     signoff  +47.3      0           +6.8       0         --   13,269, 52% (d)
+route-10  closing run, SIGNOFF PASS        signoff  +47.3      0           +6.8       0         0    13,269, 52% (d)
 ========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
@@ -68,8 +69,10 @@ keep their keys, and ran the ECO stage and every stage after it with commit 67f9
 with commit b72ab37. place-14 is the RTL of commit b14a6f1 to detailed placement on 4 threads,
 with the rtl check on its detail.odb (record route-6). route-8 is one ``make signoff`` from a
 clean checkout of commit 057a13d on 8 threads. route-9 took route-8's build from the detailed
-route on with commit 00dd784 and ran part of sign-off on it (its record). Each entry has a record of its own in this folder, named
-after the run. place.png is drawn from place-9 by flow/layout_image.py, as ``make image`` does, and
+route on with commit 00dd784 and ran part of sign-off on it (its record). route-10, the closing
+run, is one ``make signoff`` from a clean checkout of commit 852cf47 on 8 threads, and its layout
+and views equal route-9's. Each entry has a record of its own in this folder, named after the
+run. place.png is drawn from place-9 by flow/layout_image.py, as ``make image`` does, and
 route.png from route-9 by flow/route_image.py, as ``make route-image`` does.
 
 Stage times

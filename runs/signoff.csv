@@ -2,7 +2,7 @@ name,figure,value
 lfnst,bench_candidate_interval_cycles,384
 lfnst,bench_lanes,4
 lfnst,bench_result_latency_cycles,597
-lfnst,cell_area_um2,9075.31
+lfnst,cell_area_um2,9075.38
 lfnst,core_area_um2,25685.7
 lfnst,die_area_um2,27119.2
 lfnst,excepted_endpoints,4
