@@ -99,3 +99,19 @@ power, workload at TT                  56.9 mW         56.9 mW
 
 runs/route-10-stage-balance.txt and runs/route-10-clones.txt are the short excerpts of this run's
 stage-balance and clone reports, written by ``make excerpts RUN=route-10``.
+
+Release bars, probed on this build
+==================================
+
+Once the run's sign-off had ended, ``signoff run signoff/lfnst.toml -j 8 --release`` ran on
+route-10's build with its own output folder, beside route-10's own checks. It is not the release
+run, which must be a further clean ``make signoff`` of the release commit; it shows what the
+release bars judge on this layout. It ended::
+
+   PASS  faults       15 of 15 items passed, 928 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lfnst: 30 passed; not applicable: lock, frozen, antenna, levels
+
+``record`` compared the figures with runs/signoff.csv as route-10's ``--record`` had written it
+in that checkout, which is the file committed with this record. ``lock`` was again not
+applicable, since the checkout had no lock beside it.
