@@ -106,7 +106,7 @@ model-test:
 bench-check:
 	signoff run signoff/lfnst.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
-ci: model-test carry-proof xprop bench-check ci-flow early check-floorplan
+ci: model-test carry-proof xprop bench-check eco1-bench-check ci-flow early check-floorplan
 
 # FOUR-STATE AND SCAN SIMULATIONS
 # Both read the kit's cell models from the platform in place. XPROP_RTL and
@@ -143,16 +143,20 @@ include flow/correlation.mk
 include tests/routed/layout.mk
 include tests/routed/routed.mk
 include tests/views/views.mk
+include eco/eco1.mk
 
 # SIGN-OFF
-# `make signoff` builds the level from this checkout to GDS and the hand-off
-# views, runs the whole sign-off and then the project's own checks on the
-# routed block. It runs outside CI, for about three hours on 8 threads. Each
-# check runs even when one before it has failed, and the target fails if any
-# did. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
+# `make signoff` builds release 1.0 from this checkout to GDS and the
+# hand-off views and signs it off, while the ECO of release 1.1 runs beside
+# it on release 1.0's final database. Release 1.1 is signed off next, and
+# then the project's own checks run on both. It runs outside CI, for about
+# five hours on 8 threads. Each check runs even when one before it has
+# failed, and the target fails if any did. SIGNOFF_ARGS=--record writes the
+# figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 FINAL_SCAN_DIR = $(VERIF_DIR)/scan_final
 OWN_CHECKS = xprop check-routed-floorplan check-vt-mix check-stage-balance check-clones check-clone-equiv check-port-clocks check-views
+ECO_THREADS = 4
 
 .PHONY: signoff scan-sim-final
 
@@ -162,8 +166,18 @@ scan-sim-final: final
 
 signoff: gds views
 	status=0; \
-	signoff run signoff/lfnst.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS) scan-sim-final; do \
+	start=$$(date +%s); \
+	signoff run signoff/lfnst.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_lfnst.log 2>&1 & lfnst=$$!; \
+	$(MAKE) --no-print-directory eco1 THREADS=$(ECO_THREADS) || status=1; \
+	wait $$lfnst || status=1; \
+	cat build/signoff_lfnst.log; \
+	echo "SIGNOFF lfnst and the ECO stages: $$(( ($$(date +%s) - start + 30) / 60 )) min"; \
+	start=$$(date +%s); \
+	signoff run signoff/lfnst_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	echo "SIGNOFF lfnst_eco1: $$(( ($$(date +%s) - start + 30) / 60 )) min"; \
+	start=$$(date +%s); \
+	for check in $(OWN_CHECKS) scan-sim-final $(ECO1_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
+	echo "SIGNOFF own checks: $$(( ($$(date +%s) - start + 30) / 60 )) min"; \
 	exit $$status

@@ -137,3 +137,99 @@ and their whole sign-off runs (runs/runs.rst).
        inverse pass before it, and keeps its bank until it ends. Inverse reads stay on odd cycles.
      - bench run workload with short candidates after long ones at full rate, bit exact, and the
        kernel-store slot assertion, pass
+
+Release 1.1
+===========
+
+The DC-only rule and its ECO were reviewed before the RTL patch, first in the plan (DR-16 to DR-20)
+and then by one more reading of the rule, the RTL plan and the released design (RV-1 to RV-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-16
+     - A flag carried with the pass context misses levels. At four lanes the context moves at T0+10
+       while levels of blocks 0 to 7 leave the quantizer from T0+10 to T0+17. Kernel 1 with l_0 =
+       5, l_2 = 1 and C_1 < C_off then gives index 0 against the model's 1.
+     - high
+     - The flag is gathered as the rate sum is, cleared on rate_first and set by the rate_valid
+       entries, and follows the rate term into eligible_q at the pass's first output.
+     - dconly cases with only l_1, only l_2 and only l_15 nonzero, sent back to back: 14 of 29
+       results fail on release 1.0's RTL, all pass on the patched copy
+   * - DR-17
+     - Copying the changed registers' fan-in cones and sweeping the old ones removes start cells
+       (the total add, the compare, about 200 muxes), drops stage 4's SLVT cells and buffers and
+       reconnects out_second_q without its clones.
+     - high
+     - The layout is edited in place. Flag flops and gates are added, one gate goes into the
+       compare result's net, and nothing is removed. Equivalence is proved against the
+       resynthesized patched netlist.
+     - [frozen] with cells_removed 0, equiv, stage balance and clone checks on the ECO'd block
+       (runs/eco1.rst)
+   * - DR-18
+     - One new flop in a chain of 1,224, or two in one chain, makes chain lengths differ by 2 or 3.
+       A flag flop hung on a neighbour's clock gate clocks only on a configuration write.
+     - medium
+     - Each new flop joins its own chain of 1,223 and takes the ungated clock, as its RTL gives it.
+     - the edit stage's chain-length check, the floorplan check and scan shift simulation on the
+       ECO'd netlist, and equiv (runs/eco1.rst)
+   * - DR-19
+     - Routing the changed nets with the detailed router also moves untouched neighbours and clock
+       trunks. Route-7's trial of 183 changed nets moved 144 untouched ones, 51 of them clock nets.
+     - medium
+     - The changed nets are routed in a scratch design from the DEF in which every other net is
+       special wiring, and their wires are spliced back.
+     - wire comparison of the ECO's DEF with release 1.0's, [frozen] nets_rerouted and clock_tree
+       (runs/eco1.rst)
+   * - DR-20
+     - A clean make signoff of release 1.1 runs 390 minutes serially, past the six hours in which a
+       session must land.
+     - high
+     - One spliced route of the changed nets after the edit on placement estimates. Release 1.0's
+       sign-off runs beside the ECO stages, and the release run starts within the first hour of a
+       session.
+     - the stage minutes in the record of the closing run (runs/eco1.rst)
+   * - RV-1
+     - No net carries ``lower`` in the routed block. NOR2 _06010_ drives its complement _01061_
+       (seven loads), and an inverter drives the true value to 22 more. An AND with the flag on the
+       true net gives, for C_off 1000, C_1 500 eligible and C_2 300 refused, index 3 and a wild
+       cost, since the complement's loads still see the ungated value.
+     - medium
+     - The nets that carry the result are found by simulating the netlist against the compare, and
+       one OR2 of the first of them with the inverted flag sits between its driver and all its
+       loads.
+     - the edit stage's own check (make eco1-lower-check): every flop input and output port equals
+       release 1.0's netlist with the compare cleared by the flag, on 256 random states, and fails
+       with the gate's polarity inverted (fault lower_gate_inverted)
+   * - RV-2
+     - Four flag registers are more than the schedule needs. eligible_s1_q is stable for at least
+       54 cycles after the first output, so eligible_q could load it directly.
+     - low
+     - None. The two copies keep the flag moving exactly with the rate term, whatever the pass
+       spacing, for 10 of the 34 cells.
+     - --
+   * - RV-3
+     - The model, the cases and the interface document still decided by cost alone. 60 expected
+       results of release 1.0's cases choose a kernel with l_1 to l_15 all zero.
+     - medium
+     - The model patch adds the rule and regenerates every case, and the interface document states
+       the rule.
+     - model self-test, and the bench on the patched copy, every run passing
+   * - RV-4
+     - The plan's wording, set by the levels among the entries that follow rate_first, skips l_1 to
+       l_(UNITS-1), which come with rate_first itself.
+     - low
+     - Only unit 0 of the first block is masked, in the RTL and in the edit.
+     - dconly cases whose winner has only l_1 nonzero
+   * - RV-5
+     - 618 of 9,785 scan inputs are reached through buffers, most of them hold buffers. A new flop
+       put on such a link leaves the buffers without a load, and the shift hold fix is lost.
+     - low
+     - A new flop goes only where the next flop's scan input sits on the previous flop's output.
+     - the edit stage's choice of link, and shift hold in sign-off of release 1.1 (runs/eco1.rst)

@@ -265,3 +265,19 @@ The port arcs of the Liberty views do not rest on them, because every port is re
 standard cells. The GDS holds the macros as empty cells, so the chip must merge the macro layouts
 of its own memory kit before any check of the full layout. In simulation the macros use our own
 behavioural models, since the kit's models do not serve.
+
+Release 1.1
+===========
+
+Release 1.1 adds the DC-only rule of the interface document to the decision and changes nothing
+else at the ports. Compared with release 1.0 the core will see:
+
+- index 0 with C_off, or the other kernel, where release 1.0 chose a kernel with no nonzero level
+  at positions 1 to 15,
+- the same beats, interval, latency, pins, timing views and power within the figures of its own
+  sign-off run.
+
+The core can signal the chosen index as it is, with no LfnstDcOnly test of its own on luma. The
+block is release 1.0's layout with 34 cells added, so its LEF and Liberty views are in views/eco1
+beside release 1.0's in views/. The README says which release is the current hand-off.
+

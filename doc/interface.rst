@@ -207,6 +207,23 @@ bits     beat 0      beat 1         beat b, 2 to 7
 
 The cost is the chosen index's cost, C_off for index 0, and the index is 0 (off), 1 or 2.
 
+DC-only rule (release 1.1)
+--------------------------
+
+Release 1.1 chooses a kernel only if at least one of its levels l_1 to l_15 is nonzero. The
+result is the cheapest of off and the eligible kernels, ties to the lower index, and with neither
+kernel eligible it is index 0 with C_off. This holds for long, short and eight-output candidates.
+Ports, fields, beats, interval and latency are those of release 1.0.
+
+H.266 codes lfnst_idx only when LfnstDcOnly is 0 (coding unit syntax), for a coding unit without
+ISP. When every coded level of a block is at the DC position, or none is coded, the decoder infers
+index 0 and reconstructs without the secondary transform. Release 1.0 could choose such a kernel,
+and the encoder's reconstruction then differed from the decoder's.
+
+The engine sees one luma block. It does not know whether the core uses ISP, or whether the chroma
+levels of a single tree clear LfnstDcOnly. In those cases it may refuse a kernel that the
+bitstream could carry. That costs coding gain but never gives a mismatch.
+
 Timing at the ports
 ===================
 
@@ -443,3 +460,9 @@ reset and reset,ready=random,seed=5            resets in every parser state, in 
 stray and stray,gaps=30,seed=6                 beats out of sequence in every parser state
 extremes and extremes,ready=random,gaps=20     arithmetic limits of every step
 =============================================  ==================================================
+
+Release 1.1's bench reads its cases with +cases from the patched copy. Its run dconly has 29
+candidates sent back to back, chosen so that the rule decides: a DC-only or all-zero kernel that
+is cheapest, winners with only l_1, only l_2 or only l_15 nonzero, eight-output candidates whose
+only level is l_0, short candidates, and ties of an eligible kernel with off. It runs after
+extremes (+then=dconly) and after backpressure with ready=random and seed=3.

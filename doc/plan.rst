@@ -87,6 +87,11 @@ The decision compares C_0 = C_off (unsigned 48-bit, from the header) with C_1 an
 and 2. We start with index 0, move to 1 if C_1 < C_0, then to 2 if C_2 is below the cost held, so
 ties go to the lower index. The result carries the chosen index and its cost.
 
+Release 1.1 adds the DC-only rule to the decision. Kernel k is eligible when at least one of its
+levels l_1 to l_15 is nonzero, and only off and the eligible kernels take part in the compare
+above. With neither kernel eligible the result is index 0 with C_off. The reason is given in the
+interface document, and where the flag is gathered is described under Release 1.1 below.
+
 Units
 =====
 
@@ -433,6 +438,39 @@ hold target at FF without a buffer, while a hop between nets sees the skew betwe
 The Vt plan is LVT for flops, clock buffers and most logic. SLVT is used only where timing repair
 needs it, at most 35% of cells.
 
+Release 1.1: DC-only flag
+=========================
+
+Release 1.1 is release 1.0's routed block with the DC-only rule added by an ECO. The RTL change is
+a patch in eco/eco1, and the layout is edited in place (see the README and runs/eco1.rst).
+
+The flag of a pass is gathered in lfnst_cost as the rate sum is, and then follows the rate term.
+Levels 1 to UNITS-1 arrive with the first rate entries, so the first block is not skipped, only
+unit 0 of it, which is l_0.
+
+=================  ==================  ==================================================
+register           loads on            value
+=================  ==================  ==================================================
+eligible_s1_q      rate_valid          cleared by rate_first, then set by any nonzero
+                                       level of the block, unit 0 of block 0 aside
+eligible_s2_q      product_load        eligible_s1_q, as the rate sum enters the product
+eligible_s3_q      term_load           eligible_s2_q, as the rate term is registered
+eligible_q         first output        eligible_s3_q, with the sequencer's output context
+=================  ==================  ==================================================
+
+The pass context moves on before the last levels leave the quantizer (DR-16), so the flag does not
+travel with it. eligible_q holds from the pass's first output to its decision, and stage 4 uses
+``lower = cheaper & eligible_q`` for both kernels. A refused kernel 1 leaves (C_off, 0) as the best
+so far, and a refused kernel 2 leaves the best of off and kernel 1. The next pass's first rate
+entries come before this pass's decision, and its first output after it, so eligible_q is needed
+as a register of its own. eligible_s2_q and eligible_s3_q only copy the flag and could be dropped
+with the current pass spacing (review finding RV-2). They are kept so that the flag moves exactly
+with the rate term, whatever the spacing.
+
+In the layout, synthesis has spread the compare over a carry tree, and no net carries ``lower``.
+One net carries its complement first, and five buffered copies follow it. The ECO puts one OR2
+of that net and the inverted flag between its driver and its loads.
+
 Verification
 ============
 
@@ -459,4 +497,14 @@ The instrumented check was made before the rate lookup moved into the last quant
 the same four survivors remain after the move. These are weaknesses of the bench as a detector,
 not faults of the design, and they stay listed. In run route-10 the bench caught 28 of 30 (19 of 20
 in control), and the three survivors were the first, second and fourth above.
+
+Release 1.1's bench runs the patched copy with the cases of the patched model. Its run dconly
+follows extremes in one run and backpressure with random ready in another, since the bench keeps
+twelve runs. On release 1.0's RTL the dconly cases fail 14 of 29 results, every one of them a
+candidate whose cheapest kernel is refused by the rule. On the patched copy the mutants reach 27 of
+30 (19 of 20 in control). The survivors are the first, second and fourth above, and one in the
+flag logic: ``context_load`` reduced to ``square_first`` alone. square_first without square_valid is
+high only in the first column of an inverse pass or after its final output, so the extra loads
+come before the real one or after the decision. An instrumented copy compared such a flag with
+eligible_q at all 2,398 decisions of the twelve runs and found no difference.
 

@@ -1,0 +1,84 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                  # twice the planned 50,000 placed cells, as for lfnst
+
+[timing]
+max_fanout = 24
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# PORTS
+[[timing.port]]
+name = "cand_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# POWER AND LAYERS
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw = { fakeram_256x128 = 3.0, fakeregfile_128x64 = 2.0, fakeram7_128x64 = 2.0 }
+
+# THROUGHPUT AND LATENCY
+[[goal]]
+figure = "interval_times_lanes"
+value = "bench_candidate_interval_cycles * bench_lanes"
+max = 1536
+
+[[goal]]
+figure = "bench_lanes"
+min = 4
+max = 8
+
+[[goal]]
+figure = "latency_beyond_32_times_lanes"
+value = "(bench_result_latency_cycles - 32) * bench_lanes"
+max = 2304
+
+# OUTLINE
+# Fixed at RTL freeze: 201.690 x 134.460 um, a 3:2 die at 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 27120
