@@ -71,6 +71,7 @@ eco1-views: $(call eco1_stamp,views)
 
 $(call eco1_stamp,edit): | $(call stamp,finish)
 	mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports $(ECO1_STAMPS)
+	rm -f $(ECO1_MINUTES)
 	start=$$(date +%s); \
 	$(ECO1_ENV) $(OPENROAD) eco/eco1/edit.tcl 2>&1 | tee $(ECO1_FLOW)/logs/edit.log && \
 	$(call minutes,edit)
@@ -86,7 +87,10 @@ $(call eco1_stamp,route): | $(call eco1_stamp,edit)
 	start=$$(date +%s); \
 	for attempt in 1 2 3; do \
 	  openroad -python -no_init eco/eco1/hold.py --lef $(ECO1_LEFS) -- $(ECO1_FLOW)/edit.def \
-	    $(ECO1_FLOW)/route_nets.txt $(ECO1_FLOW)/scratch.def 2>&1 | tee $(ECO1_FLOW)/logs/hold_$$attempt.log || exit 1; \
+	    $(ECO1_FLOW)/route_nets.txt $(ECO1_FLOW)/new_cells.txt $(ECO1_FLOW)/scratch.def 2>&1 \
+	    | tee $(ECO1_FLOW)/logs/hold_$$attempt.log || exit 1; \
+	  grep -q '^HOLD: ' $(ECO1_FLOW)/logs/hold_$$attempt.log || exit 1; \
+	  cat $(ECO1_FLOW)/scratch.def.released >> $(ECO1_FLOW)/route_nets.txt; \
 	  if $(ECO1_ENV) $(OPENROAD) eco/eco1/route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_$$attempt.log; then break; fi; \
 	  test -f $(ECO1_FLOW)/reports/route_drc.rpt && [ $$attempt -lt 3 ] || exit 1; \
 	  sed -n 's/.*srcs: //p' $(ECO1_FLOW)/reports/route_drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' | sort -u \

@@ -43,6 +43,10 @@ place-14  two read select copies a lane    detail   +70.4      0           +22.6
 route-8   current RTL to sign-off          signoff  +47.3      0           +6.8       0         0    13,269, 52% (d)
 route-9   route-8 with the current ECO     signoff  +47.3      0           +6.8       0         --   13,269, 52% (d)
 route-10  closing run, SIGNOFF PASS        signoff  +47.3      0           +6.8       0         0    13,269, 52% (d)
+route-11  release 1.0 rebuilt, PASS        signoff  +47.3      0           +6.8       0         0    13,168, 51% (f)
+eco1-2    release 1.1 ECO, special vias    signoff  --         --          --         --        --   --
+eco1-3    release 1.1 ECO, via boxes       signoff  +47.3      0           +6.8       0         20   13,173, 51% (f)
+eco1-5    eco1-3 again, SIGNOFF OPEN       signoff  +47.3      0           +6.8       0         20   13,173, 51% (f)
 ========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
@@ -58,6 +62,8 @@ the end of the detailed route.
 8 threads, and was stopped in its detailed route when the machine was shut down. Its figures are
 the ones its stage logs printed up to then. The logs are lost with the machine.
 
+(f) From the sign-off report, standard cells and macros, with fill cells left out.
+
 place-1 to place-7 were made on the RTL of commit b443089, and place-7 is the flow of commit
 4983e0a. place-8 is the flow of commit 913d05b, route-1 that of commit 9189480, and place-9 the
 RTL and flow of commit 9350a09. route-2 is the RTL of commit 6b53c9d with the flow of commit
@@ -71,7 +77,10 @@ with the rtl check on its detail.odb (record route-6). route-8 is one ``make sig
 clean checkout of commit 057a13d on 8 threads. route-9 took route-8's build from the detailed
 route on with commit 00dd784 and ran part of sign-off on it (its record). route-10, the closing
 run, is one ``make signoff`` from a clean checkout of commit 852cf47 on 8 threads, and its layout
-and views equal route-9's. Each entry has a record of its own in this folder, named after the
+and views equal route-9's. route-11 is ``make final THREADS=8`` from a clean checkout of commit
+b827e05 (release 1.0's design and flow) on a new machine, with views and sign-off on 6 threads,
+and rebuilt release 1.0's views byte for byte. eco1-1 to eco1-5 are release 1.1's ECO on
+route-11's final database, with the stages on 4 threads (runs/eco1.rst). Each entry has a record of its own in this folder, named after the
 run. place.png is drawn from place-9 by flow/layout_image.py, as ``make image`` does, and
 route.png from route-9 by flow/route_image.py, as ``make route-image`` does.
 

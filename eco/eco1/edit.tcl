@@ -45,21 +45,31 @@ remove_fillers
 
 # REGISTER OUTPUTS
 # Every flop has only QN, so the new logic reads inverted register values
-# straight from the original flop of each register, never from a clone.
+# from the copy of each register, original or clone, whose output has the
+# fewest loads, since some copies are at the fanout limit of 24.
 set registers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {_clone\d+$} $name]} continue
+  regsub {_clone\d+$} $name "" name
   regsub {\$.*$} $name "" name
-  dict set registers $name $inst
+  dict lappend registers $name $inst
 }
 
 proc register_inverted {name} {
   if {![dict exists $::registers $name]} {
     utl::error FLW 120 "register $name is not in the database"
   }
-  return [[[dict get $::registers $name] findITerm QN] getNet]
+  set best ""
+  foreach inst [dict get $::registers $name] {
+    set net [[$inst findITerm QN] getNet]
+    set loads [llength [$net getITerms]]
+    if {$best eq "" || $loads < $best_loads} {
+      set best $net
+      set best_loads $loads
+    }
+  }
+  return $best
 }
 
 # NEW CELLS
@@ -244,7 +254,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # FLAG CLOCKS
-# The leaf net and the scan enable of the nearest flop on the ungated clock.
+# The leaf net and the scan enable of the nearest flop on the ungated clock
+# whose leaf has room for one more sink.
 set free_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_cells $inst] < 0} {
@@ -270,7 +281,13 @@ proc nearest {inst candidates} {
 }
 foreach stage $stages {
   set inst [dict get $flops $stage]
-  set neighbour [nearest $inst $free_flops]
+  set candidates {}
+  foreach flop $free_flops {
+    if {[llength [[[$flop findITerm CLK] getNet] getITerms]] <= 24} {
+      lappend candidates $flop
+    }
+  }
+  set neighbour [nearest $inst $candidates]
   set leaf [[$neighbour findITerm CLK] getNet]
   [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
@@ -378,6 +395,20 @@ dict for {name entry} $start_cells {
     incr moved
   }
 }
+set overloaded {}
+foreach name $changed {
+  set net [$block findNet $name]
+  set sinks [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if {$sinks > 24} {
+    lappend overloaded "$name ($sinks)"
+  }
+}
+if {[llength $overloaded]} {
+  utl::error FLW 126 "changed nets over the fanout limit of 24: [join $overloaded {, }]"
+}
+set stream [open $eco_dir/new_cells.txt w]
+puts $stream [join [lmap inst $new_cells {$inst getName}] "\n"]
+close $stream
 set stream [open $eco_dir/changed_nets.txt w]
 puts $stream [join $changed "\n"]
 close $stream

@@ -8,30 +8,44 @@ import odb
 # HELD WIRING
 # Every routed net but the changed ones becomes special wiring of the same
 # shapes, which the router treats as fixed. Only the changed nets stay
-# regular and are routed.
-def hold(net):
-    wire = net.getWire()
-    special = odb.dbSWire.create(net, "ROUTED")
+# regular and are routed. Vias are held as the boxes of their layers, since
+# the router does not keep clear of a special via's metal. A net with M1 or
+# M2 wiring over a new cell is routed again, since the cell's own shapes on
+# those layers (the scan flop has M2) would short to it. Note that the
+# router does not check corner-to-corner spacing (M2.S.6, M3.S.6) against
+# special wiring, so such markers can remain between a routed net and a
+# held one.
+def held_shapes(net):
+    """The wire's rectangles as (layer, box), vias as the boxes of each layer."""
+    shapes = []
     paths = odb.dbWirePathItr()
-    paths.begin(wire)
+    paths.begin(net.getWire())
     path = odb.dbWirePath()
     item = odb.dbWirePathShape()
-    shapes = 0
     while paths.getNextPath(path):
         while paths.getNextShape(item):
             shape = item.shape
             if shape.isVia():
-                via = shape.getTechVia()
-                if via is None:
-                    via = shape.getVia()
-                odb.dbSBox.create(special, via, item.point.getX(), item.point.getY(), "NONE")
+                via = shape.getTechVia() or shape.getVia()
+                x, y = item.point.getX(), item.point.getY()
+                for box in via.getBoxes():
+                    shapes.append((box.getTechLayer(), (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)))
             else:
                 box = shape.getBox()
-                odb.dbSBox.create(special, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-            shapes += 1
-    odb.dbWire.destroy(wire)
-    net.setSpecial()
+                shapes.append((shape.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
     return shapes
+
+
+def overlaps(box, areas):
+    return any(box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3] for area in areas)
+
+
+def hold(net, shapes):
+    special = odb.dbSWire.create(net, "ROUTED")
+    for layer, box in shapes:
+        odb.dbSBox.create(special, layer, *box, "NONE")
+    odb.dbWire.destroy(net.getWire())
+    net.setSpecial()
 
 
 def main():
@@ -39,6 +53,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("def_file")
     parser.add_argument("nets")
+    parser.add_argument("new_cells")
     parser.add_argument("out")
     arguments = parser.parse_args()
 
@@ -63,7 +78,17 @@ def main():
     block = db.getChip().getBlock()
     changed = {line.strip() for line in open(arguments.nets) if line.strip()}
 
+    areas = []
+    for line in open(arguments.new_cells):
+        inst = block.findInst(line.strip()) if line.strip() else None
+        if line.strip() and inst is None:
+            sys.exit(f"HOLD FAIL: new cell {line.strip()} is not in {arguments.def_file}")
+        if inst is not None:
+            box = inst.getBBox()
+            areas.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
     held = shapes = unwired = 0
+    released = []
     for net in block.getNets():
         name = net.getName()
         if name in changed:
@@ -75,13 +100,22 @@ def main():
         if net.getWire() is None:
             unwired += 1
             continue
-        shapes += hold(net)
+        net_shapes = held_shapes(net)
+        if any(layer.getName() in ("M1", "M2") and overlaps(box, areas) for layer, box in net_shapes):
+            odb.dbWire.destroy(net.getWire())
+            released.append(name)
+            continue
+        hold(net, net_shapes)
+        shapes += len(net_shapes)
         held += 1
+    with open(arguments.out + ".released", "w") as stream:
+        stream.write("".join(f"{name}\n" for name in released))
     missing = [name for name in changed if block.findNet(name) is None]
     if missing:
         sys.exit(f"HOLD FAIL: {len(missing)} changed nets are not in {arguments.def_file}, first {missing[0]}")
     odb.write_def(block, arguments.out)
-    print(f"HOLD: {held} nets held as special wiring ({shapes} shapes), {unwired} without wires, {len(changed)} left to route")
+    print(f"HOLD: {held} nets held as special wiring ({shapes} shapes), {unwired} without wires, "
+          f"{len(changed)} changed and {len(released)} with M1 or M2 over a new cell left to route")
 
 
 if __name__ == "__main__":

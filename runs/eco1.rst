@@ -1,0 +1,157 @@
+===========================================
+Release 1.1 ECO: first runs, not signed off
+===========================================
+
+Release 1.1 adds the DC-only rule to release 1.0 as an ECO (eco/eco1, README). This record covers
+the first runs of the ECO stages and of the sign-off of ``lfnst_eco1``, made on 2026-12-22 and 23
+with the commits of this record. They are development runs: release 1.0's database was rebuilt
+from a clean checkout of commit b827e05 (release 1.0's design and flow), and the ECO stages and
+sign-off ran on a copy of that build in the working checkout. The closing run from a clean
+checkout with ``--record`` and the release run have not been made.
+
+The last run, eco1-5, ended SIGNOFF OPEN for ``lfnst_eco1`` with 29 checks passed. Only routing
+and drc miss on the layout, on corner-to-corner spacing between new wires and held ones, and
+record misses because runs/signoff.csv has no row for ``lfnst_eco1`` yet. The three are listed
+in signoff/pending. Release 1.1 is not signed off.
+
+Release 1.0, rebuilt
+====================
+
+``make final THREADS=8`` from the clean checkout took 112 minutes (synthesis 20:24, finish 22:15
+UTC), 57 of them in release 1.0's own ECO stage, whose first route stopped on DRT-1231 again. Its
+last slack was +47.3 ps setup and +6.8 ps hold, and ``make views`` rebuilt the committed LEF and
+Liberty files byte for byte. ``signoff run signoff/lfnst.toml -j 6`` on that build ended::
+
+   PASS  faults       15 of 15 items passed, 298 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lfnst: 31 passed; not applicable: frozen, antenna, levels
+
+and every own check of release 1.0 passed (XPROP, CHECK ROUTED, VT MIX, STAGE BALANCE, CLONES,
+CLONE EQUIVALENCE, PORT CLOCKS, VIEWS and SCAN).
+
+The ECO stages
+==============
+
+==========  ===========================================================  =========
+stage       work                                                         minutes
+==========  ===========================================================  =========
+edit        find the compare result's nets, add 34 cells, legalize with  2
+            every start cell locked, join four chains, the own check
+route       hold every other net as special wiring, route the changed    7 to 13
+            nets in the scratch design, splice their wires back
+finish      fillers, extraction, timing, wire comparison with release    4
+            1.0's DEF
+gds, views  as for release 1.0                                           3
+==========  ===========================================================  =========
+
+The edit and its route take about 13 minutes at 4 threads, where release 1.0's repair stage took
+57 minutes in this rebuild to add one buffer.
+
+The edit stage found one net that carries the compare result first (core/cost/_01061_, the
+complement of ``lower``, driven by a NOR2) and five buffered copies after it, and put one OR2 of
+it and the inverted flag between its driver and its loads. Its own check (make eco1-lower-check)
+simulates release 1.0's netlist and the edited one on 256 random register states, with the
+distortion below 2^41, and ended::
+
+   LOWER PASS: every flop input and output port of the edit equals the gated compare, and the four flag registers follow their RTL, on 256 random states
+
+With the gate's flag input taken from the true output instead, it fails with 95 differences
+(fault lower_gate_inverted).
+
+Runs
+====
+
+eco1-1
+   The first edit read each register from its original flop. inv_first_line_q[6]'s original
+   then drove 25 sinks, and ``make eco1-check-clones`` failed::
+
+      FAIL core/sequencer/inv_first_line_q\[6\]$_DFF_P_ drives 25 sinks, over the specification's 24
+
+   The edit now reads the copy of a register, original or clone, with the fewest loads, and
+   stops if a changed net has more than 24 sinks. Its sign-off run was stopped.
+
+eco1-2
+   Sign-off ended with 28 checks passed and routing, drc, lvs and record failed: 14 shorts on M2
+   and 24 corner-spacing markers between new wires and held ones, and 8 shorts in the traced LVS.
+   The scratch router had reported no marker. Two causes were found. Held vias were special vias,
+   whose metal the router did not keep clear of, and held M2 wires crossed the new scan flops,
+   whose own M2 then shorted to them (``inst:core/cost/eligible_s2_q$_DFFE_PP_``). Held vias are
+   now the boxes of their layers, and a net with M1 or M2 wiring over a new cell is routed again.
+
+eco1-3
+   The route took one attempt for 158 nets (95 of the edit and 63 over new cells) with no marker
+   in the scratch design. The wire comparison with release 1.0's DEF ended ``WIRES PASS: every
+   net that the ECO did not route keeps its wires`` (124 start nets with new wires, 34 new nets).
+   Timing after extraction was +47.3 ps setup and +6.8 ps hold. Sign-off ended::
+
+      FAIL  drc          3 of 5 items passed, 586 s
+      FAIL  routing      4 of 6 items passed, 658 s
+      PASS  goals        9 of 9 items passed, 0 s
+      ERROR record       0 of 1 items passed, 0 s
+      SIGNOFF FAIL lfnst_eco1 (not signed off): 29 passed; failed: routing, drc, record; not applicable: antenna, levels
+
+   Every one of the 59 router markers (25 Corner_Spacing on M2, 34 on M3) lies between a routed
+   net and a held one, and the kit deck counts 10 of M2.S.6 and 10 of M3.S.6 in the windows it
+   samples. The scratch router checks spacing against special wiring but not corner-to-corner
+   spacing. lvs, frozen (placement, clock tree but for the four listed flops, pins, outline),
+   equiv, rtl, gatesim, slack, electrical and the ECO goals passed.
+
+eco1-4
+   Two trials to repair those markers, both stopped. A detailed route of the whole spliced
+   design, with every net regular, found 96 markers and kept 96 after three iterations of 3.5
+   minutes each. Keeping the 5,463 nets with M2 or M3 wiring within 2 um of a changed pin regular
+   in the scratch design gave 1,171 markers, then 990, and the route stopped on DRT-1231 on a
+   neighbour's scan input. The stages are back at eco1-3's method.
+
+eco1-5
+   eco1-3's method again, with the scripts of this record's commit, after the trials of eco1-4.
+   It gave the same layout: the views equal eco1-3's byte for byte, and sign-off, with the
+   misses now in signoff/pending, ended::
+
+      OPEN  routing      4 of 6 items passed, 624 s
+      OPEN  drc          3 of 5 items passed, 640 s
+      OPEN  record       0 of 1 items passed, 0 s
+      SIGNOFF OPEN lfnst_eco1 (not signed off): 29 passed; open: routing, drc, record; not applicable: antenna, levels
+
+   with the same 59 router markers and 20 deck markers. Every own check on the ECO'd block
+   passed: XPROP of the patched RTL, CHECK ROUTED, VT MIX, STAGE BALANCE, CLONES, CLONE
+   EQUIVALENCE, PORT CLOCKS, VIEWS, SCAN (all eight chains) and LOWER.
+
+Figures
+=======
+
+Sign-off of eco1-5 (equal to eco1-3's) against release 1.0's rebuild (route-11).
+
+=====================================  ==================  ==================
+figure                                 release 1.0         release 1.1
+=====================================  ==================  ==================
+setup WNS, func, SS                    +47.3 ps            +47.3 ps
+hold WNS at FF / at SS                 +6.8 / +24.3 ps     +6.8 / +24.3 ps
+shift setup WNS at SS                  +441.3 ps           +441.3 ps
+clock skew / clock slew                61.0 / 26.1 ps      61.0 / 26.1 ps
+IR drop VDD                            0.98%               0.98%
+placed cells / cell area               64,070 / 9,075.4    64,104 / 9,079.5
+power, workload at TT                  56.9 mW             56.9 mW
+router markers / kit deck markers      0 / 0               59 / 20
+mutants, coverage of lines             93.3%, 99.6%        90.0%, 99.7%
+interval x lanes / latency term        1,536 / 2,260       1,536 / 2,260
+=====================================  ==================  ==================
+
+[frozen] and the ECO's goals: cells_added 34 (at most 34), cells_removed 0, cells_resized 0,
+cells_moved 0, nets_rerouted 158 (at most 164), and no change of ports, pins, pin order,
+outline, placement or clock tree beyond the four new flops.
+
+Own checks on the ECO'd block (eco1-5): XPROP, CHECK ROUTED, VT MIX, STAGE BALANCE, CLONES,
+CLONE EQUIVALENCE (on eco1-5's sign-off report), PORT CLOCKS, VIEWS, SCAN (all eight chains,
+1,224 flops in four and 1,223 in four) and LOWER passed.
+
+What was not run
+================
+
+- The closing run: one ``make signoff`` from a clean checkout with SIGNOFF_ARGS=--record. Its
+  stage minutes stand in for DR-20's check, and the figures above are not recorded in
+  runs/signoff.csv, so record fails.
+- The release run of release 1.1 and ``signoff run --release`` for both configurations.
+- A route of the changed nets that keeps corner spacing to held wires. Next to try: hold the
+  wiring of nets near the changed ones as regular wires with a smaller halo, or bloat the ends of
+  held shapes on M2 and M3 by the 20 nm corner spacing.
