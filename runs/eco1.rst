@@ -117,6 +117,18 @@ eco1-5
    passed: XPROP of the patched RTL, CHECK ROUTED, VT MIX, STAGE BALANCE, CLONES, CLONE
    EQUIVALENCE, PORT CLOCKS, VIEWS, SCAN (all eight chains) and LOWER.
 
+eco1-6
+   A third trial, in a folder of its own (build/eco1/trial), not committed: held M2 and M3 wires
+   lengthened at both ends by the 20 nm corner spacing in the scratch design. The first route
+   attempt kept 26 markers against the lengthened ends (20 Lef58EolKeepOut, 2
+   Lef58SpacingEndOfLine, 4 Metal Spacing), released their 8 held nets, and the second routed
+   clean, 166 nets in all, with +47.4 ps setup and +6.6 ps hold after extraction. Sign-off of that
+   layout (-D flow=build/eco1/trial) counted 38 router
+   markers (16 Corner_Spacing on M2, 22 on M3) and 12 deck markers (4 M2.S.6, 8 M3.S.6), fewer
+   than eco1-5's 59 and 20 but not none, and nets_rerouted 166 over the bound of 164. Its size,
+   equiv and gatesim errors come from the trial folder, which had no synthesized netlist. The
+   stages stay at eco1-5's method.
+
 Figures
 =======
 
@@ -152,6 +164,7 @@ What was not run
   stage minutes stand in for DR-20's check, and the figures above are not recorded in
   runs/signoff.csv, so record fails.
 - The release run of release 1.1 and ``signoff run --release`` for both configurations.
-- A route of the changed nets that keeps corner spacing to held wires. Next to try: hold the
-  wiring of nets near the changed ones as regular wires with a smaller halo, or bloat the ends of
-  held shapes on M2 and M3 by the 20 nm corner spacing.
+- A route of the changed nets that keeps corner spacing to held wires. Three were tried (eco1-4
+  and eco1-6). Next to try: hold the wiring of nets near the changed ones as regular wires with a
+  halo of a few tracks, which the router then checks in full, with a guard for DRT-1231 as in
+  release 1.0's ECO stage.
