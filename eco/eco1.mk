@@ -55,7 +55,7 @@ ECO1_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 KEY_eco1_edit := $(call key,eco/eco1/edit.tcl eco/eco1/lower_nets.py $(BACKEND) $(SDC),$(KEY_finish))
-KEY_eco1_route := $(call key,eco/eco1/hold.py eco/eco1/route.tcl eco/eco1/splice.py,$(KEY_eco1_edit))
+KEY_eco1_route := $(call key,eco/eco1/route.sh eco/eco1/hold.py eco/eco1/route.tcl eco/eco1/splice.py eco/eco1/markers.tcl eco/eco1/keepouts.py,$(KEY_eco1_edit))
 KEY_eco1_finish := $(call key,eco/eco1/finish.tcl eco/eco1/wire_changes.py $(BACKEND) $(SDC),$(KEY_eco1_route))
 KEY_eco1_gds := $(call key,flow/backend.mk eco/eco1.mk,$(KEY_eco1_finish))
 KEY_eco1_views := $(call key,flow/views.tcl flow/view_constraints.tcl flow/liberty.tcl flow/lfnst_views.sdc flow/lfnst_func.sdc flow/lfnst_shift.sdc $(BACKEND) $(SDC),$(KEY_eco1_finish))
@@ -78,28 +78,12 @@ $(call eco1_stamp,edit): | $(call stamp,finish)
 	rm -f $(ECO1_STAMPS)/edit.*
 	touch $@
 
-# Should a held wire block a new pin, the router leaves a short against it.
-# Such nets are then routed too, and the route runs again, at most three
-# times in all.
+# The route runs in rounds (eco/eco1/route.sh): the router's markers that
+# the splice adds between a routed and a held net become keep-outs of the
+# next round's scratch design.
 $(call eco1_stamp,route): | $(call eco1_stamp,edit)
-	rm -f $(ECO1_FLOW)/reports/route_drc.rpt*
-	cp $(ECO1_FLOW)/changed_nets.txt $(ECO1_FLOW)/route_nets.txt
 	start=$$(date +%s); \
-	for attempt in 1 2 3; do \
-	  openroad -python -no_init eco/eco1/hold.py --lef $(ECO1_LEFS) -- $(ECO1_FLOW)/edit.def \
-	    $(ECO1_FLOW)/route_nets.txt $(ECO1_FLOW)/new_cells.txt $(ECO1_FLOW)/scratch.def 2>&1 \
-	    | tee $(ECO1_FLOW)/logs/hold_$$attempt.log || exit 1; \
-	  grep -q '^HOLD: ' $(ECO1_FLOW)/logs/hold_$$attempt.log || exit 1; \
-	  cat $(ECO1_FLOW)/scratch.def.released >> $(ECO1_FLOW)/route_nets.txt; \
-	  if $(ECO1_ENV) $(OPENROAD) eco/eco1/route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_$$attempt.log; then break; fi; \
-	  test -f $(ECO1_FLOW)/reports/route_drc.rpt && [ $$attempt -lt 3 ] || exit 1; \
-	  sed -n 's/.*srcs: //p' $(ECO1_FLOW)/reports/route_drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' | sort -u \
-	    | grep -vxF -f $(ECO1_FLOW)/route_nets.txt > $(ECO1_FLOW)/reports/blocking_nets_$$attempt.txt || exit 1; \
-	  cat $(ECO1_FLOW)/reports/blocking_nets_$$attempt.txt >> $(ECO1_FLOW)/route_nets.txt; \
-	done && \
-	openroad -python -no_init eco/eco1/splice.py $(ECO1_FLOW)/edit.odb $(ECO1_FLOW)/scratch_routed.def \
-	  $(ECO1_FLOW)/route_nets.txt $(ECO1_FLOW)/routed.odb 2>&1 | tee $(ECO1_FLOW)/logs/splice.log && \
-	grep -q '^SPLICE: wires of' $(ECO1_FLOW)/logs/splice.log && \
+	$(ECO1_ENV) OPENROAD='$(OPENROAD)' ECO1_LEFS='$(ECO1_LEFS)' bash eco/eco1/route.sh && \
 	$(call minutes,route)
 	rm -f $(ECO1_STAMPS)/route.*
 	touch $@

@@ -129,6 +129,50 @@ eco1-6
    equiv and gatesim errors come from the trial folder, which had no synthesized netlist. The
    stages stay at eco1-5's method.
 
+eco1-7
+   The route stage in rounds (eco/eco1/route.sh). After each splice the router's own check
+   (``drt::check_drc``, eco/eco1/markers.tcl) lists its markers around the routed nets on the
+   spliced database and on release 1.0's final database, and eco/eco1/keepouts.py takes those
+   that the splice added. Round 1 is eco1-5's route and gave 64 new markers (25 Corner Spacing on
+   M2, 35 on M3, 3 Lef58EolKeepOut and 1 Metal Spacing on M2, all between a routed and a held
+   net, and 4 of them of one routed net alone, which the check also reports about 270 times
+   for single nets of release 1.0 in the same area). In this first version each marker's gap
+   became a box of the held net's special wiring (a keep-out) and every changed net was routed
+   again. Round 2 left 21 shorts against keep-outs on M2, released their 10 held nets, and
+   routed 168 nets clean in the scratch design, but the spliced database had 42 new markers (24
+   on M2, 17 on M3): a full route again puts new wire ends beside other held ends. Stopped in
+   round 3.
+
+eco1-8
+   Rounds that route again only the nets of the markers, from the previous round's spliced
+   database, every other net held (the earlier rounds' routed nets with their new wires).
+   Round 2 routed 49 nets (40, and 9 released after shorts against keep-outs) and gave 44 new
+   markers (27 on M2, 12 on M3); round 3's first attempt, 20 nets, still had 33 markers after
+   ten iterations. The M2 markers did not fall: they stand between the landing pads of two pins
+   side by side, such as B and A1 of one OA211x2, on neighbouring tracks 8 nm apart in x, where
+   the routed net's pin leaves no other track, so a keep-out only turns the marker into a
+   short. Stopped.
+
+ears
+   Two trials in a folder of their own (build/eco1/ears), stopped in the first route: every held
+   M2 and M3 box got four 1 nm boxes at its corners, 15 nm past its end, which keep a wire on a
+   neighbouring track 21 nm from the held end. Over the whole routed area (2.2 million boxes)
+   the router took 20 GB and 20 minutes for its first iteration (485 markers, against 320
+   without); in the global-route cells of the routed nets only (394,000 boxes) it had 4,457
+   markers after the first iteration. Both block pin access far more than the corners need.
+
+eco1-9
+   eco1-8's rounds, with the M2 markers' held nets routed again too, so that the router sees
+   both nets of each pad pair; M3 markers keep their keep-outs. The check runs in tiles of 30 um,
+   since one box of 11,000 um2 took 30 GB on release 1.0's database and was stopped by the
+   kernel. Round 1 gave eco1-5's layout and markers (67 listed, 3 of them twice in tile
+   overlaps). Round 2 routed 65 nets (40 of the markers and the 25 held nets of the M2 markers)
+   clean in the scratch design, 183 nets in all, and the spliced database had 68 new markers (37
+   on M2, 20 Corner Spacing on M3, 11 others): each held net routed again puts its own pads beside
+   other held pads. The rounds do not converge, and the stage now runs one round by default
+   (ECO1_ROUTE_ROUNDS), which is eco1-5's route with the markers that it leaves listed in
+   reports/keepouts_1.txt of the ECO's folder.
+
 Figures
 =======
 

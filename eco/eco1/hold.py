@@ -14,7 +14,8 @@ import odb
 # those layers (the scan flop has M2) would short to it. Note that the
 # router does not check corner-to-corner spacing (M2.S.6, M3.S.6) against
 # special wiring, so such markers can remain between a routed net and a
-# held one.
+# held one: the route stage finds them on the spliced database and adds
+# their gaps to the held nets here as keep-outs (eco/eco1/keepouts.py).
 def held_shapes(net):
     """The wire's rectangles as (layer, box), vias as the boxes of each layer."""
     shapes = []
@@ -40,9 +41,9 @@ def overlaps(box, areas):
     return any(box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3] for area in areas)
 
 
-def hold(net, shapes):
+def hold(net, shapes, keepouts):
     special = odb.dbSWire.create(net, "ROUTED")
-    for layer, box in shapes:
+    for layer, box in shapes + keepouts:
         odb.dbSBox.create(special, layer, *box, "NONE")
     odb.dbWire.destroy(net.getWire())
     net.setSpecial()
@@ -55,6 +56,8 @@ def main():
     parser.add_argument("nets")
     parser.add_argument("new_cells")
     parser.add_argument("out")
+    parser.add_argument("--exempt", help="nets routed in an earlier round, with the new cells in place: never released")
+    parser.add_argument("--keepouts", help="lines 'net layer x0 y0 x1 y1' from eco/eco1/keepouts.py")
     arguments = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -77,6 +80,9 @@ def main():
         sys.exit(f"HOLD FAIL: cannot read {arguments.def_file}")
     block = db.getChip().getBlock()
     changed = {line.strip() for line in open(arguments.nets) if line.strip()}
+    exempt = set()
+    if arguments.exempt:
+        exempt = {line.strip() for line in open(arguments.exempt) if line.strip()}
 
     areas = []
     for line in open(arguments.new_cells):
@@ -86,6 +92,25 @@ def main():
         if inst is not None:
             box = inst.getBBox()
             areas.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+    # KEEP-OUTS
+    # Boxes that earlier rounds found between a routed corner and a held one
+    # join the held net's special wiring, so that the router keeps its
+    # spacing from the gap.
+    keepouts = {}
+    if arguments.keepouts:
+        for line in open(arguments.keepouts):
+            if not line.strip():
+                continue
+            fields = line.split()
+            layer = tech.findLayer(fields[1]) if len(fields) == 6 else None
+            if layer is None:
+                sys.exit(f"HOLD FAIL: unparsed keep-out {line.strip()!r}")
+            keepouts.setdefault(fields[0], []).append((layer, tuple(int(value) for value in fields[2:])))
+    kept = 0
+    missing = [name for name in changed if block.findNet(name) is None]
+    if missing:
+        sys.exit(f"HOLD FAIL: {len(missing)} changed nets are not in {arguments.def_file}, first {missing[0]}")
 
     held = shapes = unwired = 0
     released = []
@@ -101,11 +126,13 @@ def main():
             unwired += 1
             continue
         net_shapes = held_shapes(net)
-        if any(layer.getName() in ("M1", "M2") and overlaps(box, areas) for layer, box in net_shapes):
+        if name not in exempt and any(layer.getName() in ("M1", "M2") and overlaps(box, areas)
+                                      for layer, box in net_shapes):
             odb.dbWire.destroy(net.getWire())
             released.append(name)
             continue
-        hold(net, net_shapes)
+        hold(net, net_shapes, keepouts.get(name, []))
+        kept += len(keepouts.get(name, []))
         shapes += len(net_shapes)
         held += 1
     with open(arguments.out + ".released", "w") as stream:
@@ -115,7 +142,8 @@ def main():
         sys.exit(f"HOLD FAIL: {len(missing)} changed nets are not in {arguments.def_file}, first {missing[0]}")
     odb.write_def(block, arguments.out)
     print(f"HOLD: {held} nets held as special wiring ({shapes} shapes), {unwired} without wires, "
-          f"{len(changed)} changed and {len(released)} with M1 or M2 over a new cell left to route")
+          f"{len(changed)} changed and {len(released)} with M1 or M2 over a new cell left to route, "
+          f"{kept} of {sum(len(boxes) for boxes in keepouts.values())} keep-outs on held nets")
 
 
 if __name__ == "__main__":

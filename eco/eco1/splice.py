@@ -104,6 +104,7 @@ def main():
     parser.add_argument("routed_def")
     parser.add_argument("nets")
     parser.add_argument("out")
+    parser.add_argument("--def", dest="def_out", help="also write the result as DEF, the next round's input")
     arguments = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -126,6 +127,8 @@ def main():
             encode(block, net, paths, rule.group(1) if rule else None)
             spliced += 1
     odb.write_db(db, arguments.out)
+    if arguments.def_out:
+        odb.write_def(block, arguments.def_out)
     print(f"SPLICE: wires of {spliced} of {len(names)} changed nets copied into {arguments.out}")
 
 
