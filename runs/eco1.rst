@@ -1,18 +1,16 @@
-===========================================
-Release 1.1 ECO: first runs, not signed off
-===========================================
+=====================================================
+Release 1.1 ECO: runs and closing run, not signed off
+=====================================================
 
 Release 1.1 adds the DC-only rule to release 1.0 as an ECO (eco/eco1, README). This record covers
-the first runs of the ECO stages and of the sign-off of ``lfnst_eco1``, made on 2026-12-22 and 23
-with the commits of this record. They are development runs: release 1.0's database was rebuilt
-from a clean checkout of commit b827e05 (release 1.0's design and flow), and the ECO stages and
-sign-off ran on a copy of that build in the working checkout. The closing run from a clean
-checkout with ``--record`` and the release run have not been made.
+the runs of the ECO stages and of the sign-off of ``lfnst_eco1``, made from 2026-12-22 to 23. Runs
+eco1-1 to eco1-9 are development runs on a rebuild of release 1.0 (route-11) in the working
+checkout. Run eco1-10 is the closing run of commit 6f4c868 from a clean checkout, with
+``--record``.
 
-The last run, eco1-5, ended SIGNOFF OPEN for ``lfnst_eco1`` with 29 checks passed. Only routing
-and drc miss on the layout, on corner-to-corner spacing between new wires and held ones, and
-record misses because runs/signoff.csv has no row for ``lfnst_eco1`` yet. The three are listed
-in signoff/pending. Release 1.1 is not signed off.
+The closing run ended SIGNOFF PASS for ``lfnst`` (30 passed) and SIGNOFF OPEN for ``lfnst_eco1``
+(29 passed; open: routing and drc, on corner-to-corner spacing between new wires and held ones,
+listed in signoff/pending). Every own check passed on both blocks. Release 1.1 is not signed off.
 
 Release 1.0, rebuilt
 ====================
@@ -173,10 +171,52 @@ eco1-9
    (ECO1_ROUTE_ROUNDS), which is eco1-5's route with the markers that it leaves listed in
    reports/keepouts_1.txt of the ECO's folder.
 
+eco1-10, the closing run
+   A clean checkout (git clone of the repository) beside the specification's lock, with build/
+   an empty folder. ``make gds views THREADS=8`` ran first at commit fc4144c, from 03:31 UTC:
+   its first call stopped at the floorplan at 03:44 for want of FLOW_HOME in a bare environment,
+   after synthesis, and the second, with the usual environment, took 03:45 to 05:30 (about two
+   hours in all). It rebuilt release 1.0's views byte for byte (the checkout stayed clean). The
+   checkout was then moved to commit 6f4c868 by fast-forward. That commit changes no input of
+   release 1.0's stages, whose stamps are content keys, and ``make -n gds views`` had nothing to
+   do. ``make signoff SIGNOFF_ARGS=--record THREADS=8`` then ran from 05:30 UTC. So release 1.0
+   was rebuilt from a clean checkout, but in a make call of its own and at the previous commit.
+
+   lfnst's sign-off beside the ECO stages took 26 minutes (edit 2, route 15 with the round's
+   marker check, finish 4, GDS and views 3, on 4 threads) and ended::
+
+      PASS  faults       15 of 15 items passed, 352 s
+      N/A   record       18 figures were written to runs/signoff.csv, not compared
+      SIGNOFF PASS lfnst: 30 passed; not applicable: frozen, antenna, levels, record
+
+   lfnst_eco1's sign-off took 16 minutes and ended::
+
+      PASS  frozen       7 of 7 items passed, 255 s
+      OPEN  routing      4 of 6 items passed, 723 s
+      OPEN  drc          3 of 5 items passed, 882 s
+      PASS  goals        9 of 9 items passed, 0 s
+      PASS  faults       2 of 2 items passed, 75 s
+      N/A   record       18 figures were written to runs/signoff.csv, not compared
+      SIGNOFF OPEN lfnst_eco1 (not signed off): 29 passed; open: routing, drc; not applicable: antenna, levels, record
+
+   The layout is eco1-5's: the same 59 router markers (25 Corner_Spacing on M2, 34 on M3) and the
+   same 20 deck markers (10 M2.S.6, 10 M3.S.6 in 59 of 294 windows), and views/eco1 was rebuilt
+   byte for byte. The route stage's own marker check listed 67 new markers after the splice: 63
+   corner spacing (25 on M2, 38 on M3; sign-off counts 59, and the check's 30 um tiles overlap by
+   1 um, so some are listed twice) and 4 of one routed net alone (3 end-of-line keep-out, 1 metal
+   spacing), of the kind that release 1.0 has about 270 of in the same area.
+
+   The own checks took 23 minutes and passed on release 1.0 (XPROP, CHECK ROUTED, VT MIX, STAGE
+   BALANCE, CLONES, CLONE EQUIVALENCE, PORT CLOCKS, VIEWS, SCAN) and on the ECO'd block (the same,
+   with SCAN on all eight chains of the final netlist, and LOWER). ``make signoff`` took 65
+   minutes and ended with exit status 0, since SIGNOFF OPEN exits 0. runs/signoff.csv now has
+   lfnst_eco1's 18 figures; lfnst's came out unchanged.
+
 Figures
 =======
 
-Sign-off of eco1-5 (equal to eco1-3's) against release 1.0's rebuild (route-11).
+Sign-off in the closing run eco1-10 (lfnst and lfnst_eco1 from the same build; eco1-3 and eco1-5
+had the same layout and figures).
 
 =====================================  ==================  ==================
 figure                                 release 1.0         release 1.1
@@ -197,18 +237,24 @@ interval x lanes / latency term        1,536 / 2,260       1,536 / 2,260
 cells_moved 0, nets_rerouted 158 (at most 164), and no change of ports, pins, pin order,
 outline, placement or clock tree beyond the four new flops.
 
-Own checks on the ECO'd block (eco1-5): XPROP, CHECK ROUTED, VT MIX, STAGE BALANCE, CLONES,
-CLONE EQUIVALENCE (on eco1-5's sign-off report), PORT CLOCKS, VIEWS, SCAN (all eight chains,
+Own checks on the ECO'd block (eco1-10): XPROP, CHECK ROUTED, VT MIX, STAGE BALANCE, CLONES,
+CLONE EQUIVALENCE (on eco1-10's sign-off report), PORT CLOCKS, VIEWS, SCAN (all eight chains,
 1,224 flops in four and 1,223 in four) and LOWER passed.
+
+ECO stage minutes at 4 threads in eco1-10: edit 2, route 15 (the scratch route of 158 nets 8, and
+the marker check), finish 4, GDS and views 3; release 1.0's own repair stage took 57 minutes at 8
+threads in route-11.
 
 What was not run
 ================
 
-- The closing run: one ``make signoff`` from a clean checkout with SIGNOFF_ARGS=--record. Its
-  stage minutes stand in for DR-20's check, and the figures above are not recorded in
-  runs/signoff.csv, so record fails.
-- The release run of release 1.1 and ``signoff run --release`` for both configurations.
-- A route of the changed nets that keeps corner spacing to held wires. Three were tried (eco1-4
-  and eco1-6). Next to try: hold the wiring of nets near the changed ones as regular wires with a
-  halo of a few tracks, which the router then checks in full, with a guard for DRT-1231 as in
-  release 1.0's ECO stage.
+- The release run of release 1.1 (a clean ``make signoff`` of the release commit beside the lock,
+  started within the first hour of a session) and ``signoff run --release`` for both
+  configurations; the latter also waits for lfnst_eco1's open items.
+- DR-20 asks for about five hours of ``make signoff`` at 8 threads. The closing run took about
+  two hours for release 1.0 and about one more for the rest (its minutes above), in two make
+  calls, so no single five-hour figure was measured.
+- A route of the changed nets that keeps corner spacing to held wires. Five methods were tried
+  (eco1-4, eco1-6 to eco1-9, ears). Not tried: placing the new cells where no other net has
+  M1 or M2 wiring, which would leave the 63 nets over new cells as they are, and keep-outs on
+  M3 alone, where they converged (35, 17, 12 new markers a round).

@@ -17,3 +17,21 @@ lfnst,setup_slack_ns,0.047298
 lfnst,synth_cells,61422
 lfnst,timed_endpoints,50518
 lfnst,wire_length_um,392514
+lfnst_eco1,bench_candidate_interval_cycles,384
+lfnst_eco1,bench_lanes,4
+lfnst_eco1,bench_result_latency_cycles,597
+lfnst_eco1,cell_area_um2,9079.51
+lfnst_eco1,core_area_um2,25685.7
+lfnst_eco1,die_area_um2,27119.2
+lfnst_eco1,excepted_endpoints,4
+lfnst_eco1,exceptions,3
+lfnst_eco1,hold_slack_ns,0.006756
+lfnst_eco1,interval_times_lanes,1536
+lfnst_eco1,latency_beyond_32_times_lanes,2260
+lfnst_eco1,max_delays_ns,0.5
+lfnst_eco1,period_ns,1
+lfnst_eco1,power_mw,56.9089
+lfnst_eco1,setup_slack_ns,0.047309
+lfnst_eco1,synth_cells,61416
+lfnst_eco1,timed_endpoints,50538
+lfnst_eco1,wire_length_um,393304
