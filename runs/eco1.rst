@@ -204,7 +204,9 @@ eco1-10, the closing run
    byte for byte. The route stage's own marker check listed 67 new markers after the splice: 63
    corner spacing (25 on M2, 38 on M3; sign-off counts 59, and the check's 30 um tiles overlap by
    1 um, so some are listed twice) and 4 of one routed net alone (3 end-of-line keep-out, 1 metal
-   spacing), of the kind that release 1.0 has about 270 of in the same area.
+   spacing), of the kind that release 1.0 has about 270 of in the same area. The finish stage's
+   wire comparison with release 1.0's DEF ended ``WIRES PASS: every net that the ECO did not
+   route keeps its wires`` (158 nets routed: 124 start nets with new wires and 34 new nets).
 
    The own checks took 23 minutes and passed on release 1.0 (XPROP, CHECK ROUTED, VT MIX, STAGE
    BALANCE, CLONES, CLONE EQUIVALENCE, PORT CLOCKS, VIEWS, SCAN) and on the ECO'd block (the same,
