@@ -55,7 +55,7 @@ ECO1_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 KEY_eco1_edit := $(call key,eco/eco1/edit.tcl eco/eco1/lower_nets.py $(BACKEND) $(SDC),$(KEY_finish))
-KEY_eco1_route := $(call key,eco/eco1/route.sh eco/eco1/hold.py eco/eco1/route.tcl eco/eco1/splice.py eco/eco1/markers.tcl eco/eco1/keepouts.py,$(KEY_eco1_edit))
+KEY_eco1_route := $(call key,eco/eco1/route.sh eco/eco1/hold.py eco/eco1/route.tcl eco/eco1/splice.py eco/eco1/markers.tcl eco/eco1/keepouts.py eco/eco1/patch.py,$(KEY_eco1_edit))
 KEY_eco1_finish := $(call key,eco/eco1/finish.tcl eco/eco1/wire_changes.py $(BACKEND) $(SDC),$(KEY_eco1_route))
 KEY_eco1_gds := $(call key,flow/backend.mk eco/eco1.mk,$(KEY_eco1_finish))
 KEY_eco1_views := $(call key,flow/views.tcl flow/view_constraints.tcl flow/liberty.tcl flow/lfnst_views.sdc flow/lfnst_func.sdc flow/lfnst_shift.sdc $(BACKEND) $(SDC),$(KEY_eco1_finish))

@@ -1,16 +1,18 @@
-=====================================================
-Release 1.1 ECO: runs and closing run, not signed off
-=====================================================
+=============================
+Release 1.1 ECO: runs
+=============================
 
 Release 1.1 adds the DC-only rule to release 1.0 as an ECO (eco/eco1, README). This record covers
 the runs of the ECO stages and of the sign-off of ``lfnst_eco1``, made from 2026-12-22 to 23. Runs
-eco1-1 to eco1-9 are development runs on a rebuild of release 1.0 (route-11) in the working
-checkout. Run eco1-10 is the closing run of commit 6f4c868 from a clean checkout, with
+eco1-1 to eco1-9 and eco1-11 are development runs on a rebuild of release 1.0 (route-11) in the
+working checkout. Run eco1-10 is the closing run of commit 6f4c868 from a clean checkout, with
 ``--record``.
 
 The closing run ended SIGNOFF PASS for ``lfnst`` (30 passed) and SIGNOFF OPEN for ``lfnst_eco1``
-(29 passed; open: routing and drc, on corner-to-corner spacing between new wires and held ones,
-listed in signoff/pending). Every own check passed on both blocks. Release 1.1 is not signed off.
+(29 passed; open: routing and drc, on corner-to-corner spacing between new wires and held ones).
+Run eco1-11 lengthens each routed wire end that stops diagonal to a held one past the held corner,
+and sign-off of its layout found no router marker and no kit-deck marker. The release run
+(runs/release-1.1.rst) signs off that method from a clean checkout.
 
 Release 1.0, rebuilt
 ====================
@@ -35,8 +37,9 @@ stage       work                                                         minutes
 ==========  ===========================================================  =========
 edit        find the compare result's nets, add 34 cells, legalize with  2
             every start cell locked, join four chains, the own check
-route       hold every other net as special wiring, route the changed    7 to 13
-            nets in the scratch design, splice their wires back
+route       hold every other net as special wiring, route the changed    15 to 18
+            nets in the scratch design, splice their wires back, patch
+            the ends diagonal to held ones, the router's check
 finish      fillers, extraction, timing, wire comparison with release    4
             1.0's DEF
 gds, views  as for release 1.0                                           3
@@ -214,6 +217,41 @@ eco1-10, the closing run
    minutes and ended with exit status 0, since SIGNOFF OPEN exits 0. runs/signoff.csv now has
    lfnst_eco1's 18 figures; lfnst's came out unchanged.
 
+eco1-11
+   The markers of eco1-10 stand between the ends of two wires on neighbouring tracks, a routed one
+   and a held one, whose ends miss each other by a few nanometres. The router's check counts
+   such a pair even with the ends flush, and in one case with the corners 26 nm apart along the
+   track (core/quant/_06741_, whose landing pad on pin A2 of an AO32x1 moved to the track next to
+   a held pad). The route stage now runs eco/eco1/patch.py after the splice. For each new corner
+   marker with one routed net, it lengthens that net's wire and via ends that stop at most 20 nm
+   short of the marker along their track, to 4 nm past the held corner, so that the two ends run
+   side by side at the track spacing. Only the routed net's wiring changes. The router's check
+   then runs again on the patched database.
+
+   Around the 63 new markers (boxes of 2 um), ends made flush left 59 markers, 4 nm past the held
+   corner left none, and 18 nm past it left 4 end-of-line markers. The stage, at 4 threads on
+   route-11's build, added 94 patches to 40 routed nets for 60 markers and ended::
+
+      KEEPOUTS: 4 new markers (3 Lef58EolKeepOut/M2, 1 Metal Spacing/M2), 0 keep-outs added, [...] 4 of one net alone
+      ECO1 route: no new marker after round 1
+      WIRES PASS: every net that the ECO did not route keeps its wires
+
+   The four markers of one net alone are of the kind that the tiled check also gives on release
+   1.0. The views equal views/eco1 byte for byte. ``signoff run signoff/lfnst_eco1.toml`` on the
+   build found nothing under the pending rows of routing, M2.S.6 and M3.S.6, and passed lvs once
+   the GDS was streamed again (the first sign-off read the GDS of eco1-9)::
+
+      FAIL  routing      5 of 6 items passed, 500 s
+              fail pending/rules/Corner_Spacing/*: nothing fails under the pending row [...]: remove the row
+      PASS  record       20 of 20 items passed, 0 s
+      PASS  lvs          7 of 7 items passed, 106 s
+      FAIL  drc          3 of 5 items passed, 361 s
+              fail pending/rule/M2.S.6: nothing fails under the pending row lfnst_eco1:drc:rule/M2.S.6: remove the row
+              fail pending/rule/M3.S.6: nothing fails under the pending row lfnst_eco1:drc:rule/M3.S.6: remove the row
+
+   Every other check passed, and record matched runs/signoff.csv. The three rows are removed
+   from signoff/pending. nets_rerouted stays 158.
+
 Figures
 =======
 
@@ -250,13 +288,9 @@ threads in route-11.
 What was not run
 ================
 
-- The release run of release 1.1 (a clean ``make signoff`` of the release commit beside the lock,
-  started within the first hour of a session) and ``signoff run --release`` for both
-  configurations; the latter also waits for lfnst_eco1's open items.
-- DR-20 asks for about five hours of ``make signoff`` at 8 threads. The closing run took about
-  two hours for release 1.0 and about one more for the rest (its minutes above), in two make
-  calls, so no single five-hour figure was measured.
-- A route of the changed nets that keeps corner spacing to held wires. Five methods were tried
-  (eco1-4, eco1-6 to eco1-9, ears). Not tried: placing the new cells where no other net has
-  M1 or M2 wiring, which would leave the 63 nets over new cells as they are, and keep-outs on
-  M3 alone, where they converged (35, 17, 12 new markers a round).
+- The release run of release 1.1 is recorded in runs/release-1.1.rst.
+- DR-20 asks for about five hours of ``make signoff`` at 8 threads. The closing run eco1-10 took
+  about two hours for release 1.0 and about one more for the rest, in two make calls; the
+  release run gives the figure of one call.
+- Sign-off of eco1-11's build ran on the working checkout, not from a clean one, and its own
+  checks were not run there.

@@ -52,6 +52,7 @@ eco1-7    keep-outs, all nets again        route    --         --          --   
 eco1-8    keep-outs, marked nets again     route    --         --          --         --        --   --
 eco1-9    M2 held nets routed too          route    --         --          --         --        --   --
 eco1-10   closing run, lfnst_eco1 OPEN     signoff  +47.3      0           +6.8       0         20   13,173, 51% (f)
+eco1-11   diagonal ends patched            signoff  +47.3      0           +6.8       0         0    13,173, 51% (f)
 ========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
@@ -84,7 +85,7 @@ route on with commit 00dd784 and ran part of sign-off on it (its record). route-
 run, is one ``make signoff`` from a clean checkout of commit 852cf47 on 8 threads, and its layout
 and views equal route-9's. route-11 is ``make final THREADS=8`` from a clean checkout of commit
 b827e05 (release 1.0's design and flow) on a new machine, with views and sign-off on 6 threads,
-and rebuilt release 1.0's views byte for byte. eco1-1 to eco1-9 are release 1.1's ECO on
+and rebuilt release 1.0's views byte for byte. eco1-1 to eco1-9 and eco1-11 are release 1.1's ECO on
 route-11's final database, with the stages on 4 threads, and eco1-10 is release 1.1's closing run
 from a clean checkout of commit 6f4c868 (runs/eco1.rst). Each entry has a record of its own in this folder, named after the
 run. place.png is drawn from place-9 by flow/layout_image.py, as ``make image`` does, and

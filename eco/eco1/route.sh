@@ -7,18 +7,17 @@
 # unchanged net held as special wiring; route.tcl routes the changed nets;
 # splice.py puts their wiring into the edited database. markers.tcl then has
 # the router's own check list its markers around the routed nets, on the
-# spliced database and on release 1.0's final database, and keepouts.py
-# takes the markers that the splice added: the router checks no corner-to-
-# corner spacing against special wiring. Each such marker's routed net is
-# routed again in the next round, from the spliced result, with every other
-# net held (the nets of earlier rounds with their new wires) and the
-# marker's gap added to the other net as a keep-out (on M2, where the
-# markers stand between landing pads of neighbouring pins, the other net is
-# routed again too). The stage ends when a round adds no marker, or after
-# ECO1_ROUTE_ROUNDS rounds (default 1) with the markers left listed in
-# reports/keepouts_N.txt. More rounds did not converge (runs/eco1.rst, runs
-# eco1-7 to eco1-9), so the default is one round, and sign-off's routing
-# and drc checks judge the corner spacing that is left.
+# spliced database and on release 1.0's final database. The router checks no
+# corner-to-corner spacing against special wiring, so the splice leaves
+# routed wire ends diagonal to held ones on the next track. patch.py
+# lengthens each such routed end past the held corner, and the check runs
+# again. keepouts.py takes the markers that are still new. Any further round
+# routes those markers' nets again, from the patched result, with the
+# marker's gap added to the other net as a keep-out (on M2 the other net is
+# routed again too). The stage ends when a round leaves no new marker, or
+# after ECO1_ROUTE_ROUNDS rounds (default 1) with the markers left listed in
+# reports/keepouts_N.txt. Rounds without patches did not converge
+# (runs/eco1.rst, runs eco1-7 to eco1-9).
 #
 # Within a round, should a held wire block a new pin, the router leaves a
 # short against it: such nets are routed too, and the route runs again, at
@@ -33,7 +32,7 @@ cp "$F/changed_nets.txt" "$F/round_nets.txt"
 : > "$F/reports/keepouts.txt"
 : > "$F/reports/exempt.txt"
 rm -f "$F"/reports/route_drc.rpt* "$F"/reports/markers_* "$F"/reports/blocking_nets_* "$F"/reports/area_* \
-  "$F"/reports/keepouts_* "$F"/reports/round_nets_*
+  "$F"/reports/keepouts_* "$F"/reports/round_nets_* "$F"/reports/patches_*
 input_def=$F/edit.def
 input_odb=$F/edit.odb
 
@@ -83,7 +82,17 @@ for round in $(seq 1 $ROUNDS); do
   mark "$input_odb" "$F/reports/markers_${round}.rpt" "$F/logs/markers_${round}.log"
   [ -f "$area.release.rpt" ] || mark "$FLOW_DIR/final.odb" "$area.release.rpt" "$F/logs/markers_release_${round}.log"
 
-  python3 eco/eco1/keepouts.py "$F/reports/markers_${round}.rpt" "$area.release.rpt" "$F/route_nets.txt" \
+  # A routed wire end that stops diagonal to a held one is lengthened past
+  # it, and the router's check runs again on the patched database.
+  openroad -python -no_init eco/eco1/patch.py "$input_odb" "$F/scratch_routed.def" "$F/reports/markers_${round}.rpt" \
+    "$area.release.rpt" "$F/round_nets.txt" "$F/patched_${round}.odb" --def "$F/patched_${round}.def" 2>&1 \
+    | tee "$F/reports/patches_${round}.txt" || fail "patch.py failed"
+  grep -q '^PATCH: ' "$F/reports/patches_${round}.txt" || fail "patch.py printed no summary"
+  input_odb=$F/patched_${round}.odb
+  input_def=$F/patched_${round}.def
+  mark "$input_odb" "$F/reports/markers_${round}_patched.rpt" "$F/logs/markers_${round}_patched.log"
+
+  python3 eco/eco1/keepouts.py "$F/reports/markers_${round}_patched.rpt" "$area.release.rpt" "$F/route_nets.txt" \
     "$F/round_nets.txt" "$F/reports/keepouts.txt" "$F/reports/next_nets.txt" 2>&1 | tee "$F/reports/keepouts_${round}.txt"
   status=${PIPESTATUS[0]}
   grep -q '^KEEPOUTS: ' "$F/reports/keepouts_${round}.txt" || fail "keepouts.py printed no summary"
