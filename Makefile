@@ -10,12 +10,28 @@ OPENROAD = openroad -no_init -threads $(THREADS) -exit
 # The platform overwrites DONT_USE_CELLS from a design's config.mk, so the
 # list is given on make's command line. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+DESIGN_CONFIG = flow/config.mk
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
   WORK_HOME=$(FLOW_DIR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SDC = flow/lfnst_flow.sdc flow/lfnst_environment.sdc flow/lfnst_ports_func.sdc
 COMMON = flow/setup.tcl flow/checks.tcl flow/netlist.tcl flow/macros.tcl
+SYNTH_KEYED = design.json $(RTL) flow/config.mk flow/synth_hierarchy.tcl
+LEVEL_KEYED =
+
+# LEVELS
+# LEVEL=x8 builds the eight-lane derivative lfnst_x8 in build/x8 with the
+# same stages, configured by x8/level.mk.
+LEVEL ?= lfnst
+LFNST_TOP = lfnst
+COMMITTED_VIEWS = views
+SIGNOFF_TOML = signoff/lfnst.toml
+PLACE_IMAGE = runs/place.png
+ROUTE_IMAGE = runs/route.png
+ifeq ($(LEVEL),x8)
+include x8/level.mk
+endif
 
 # STAGE KEYS
 # A stage reruns when the hash of its own inputs and of the stage before it
@@ -23,11 +39,11 @@ COMMON = flow/setup.tcl flow/checks.tcl flow/netlist.tcl flow/macros.tcl
 # Synthesis takes its period from ABC_CLOCK_PERIOD_IN_PS, so the constraints
 # are keyed from placement on.
 key = $(shell (echo '$(2)'; cat $(1)) | sha1sum | cut -c1-16)
-KEY_synth := $(call key,design.json $(RTL) flow/config.mk flow/synth_hierarchy.tcl,$(DONT_USE))
-KEY_floorplan := $(call key,flow/floorplan.tcl flow/pin_order.txt $(COMMON),$(KEY_synth))
+KEY_synth := $(call key,$(SYNTH_KEYED),$(DONT_USE))
+KEY_floorplan := $(call key,flow/floorplan.tcl flow/spare_cells.tcl flow/pin_order.txt $(COMMON) $(LEVEL_KEYED),$(KEY_synth))
 KEY_grid := $(call key,flow/grid.tcl $(COMMON),$(KEY_floorplan))
 KEY_scan := $(call key,flow/scan.tcl $(COMMON),$(KEY_grid))
-KEY_place := $(call key,flow/place.tcl $(COMMON) $(SDC),$(KEY_scan))
+KEY_place := $(call key,flow/place.tcl flow/spare.tcl flow/spare_cells.tcl $(COMMON) $(SDC) $(LEVEL_KEYED),$(KEY_scan))
 KEY_clone := $(call key,flow/clone.tcl $(COMMON) $(SDC),$(KEY_place))
 KEY_stitch := $(call key,flow/stitch.tcl $(COMMON) $(SDC),$(KEY_clone))
 KEY_detail := $(call key,flow/detail.tcl $(COMMON) $(SDC),$(KEY_stitch))
@@ -73,22 +89,22 @@ ci-flow: place
 
 EARLY_ODB = $(FLOW_DIR)/place.odb
 early: place
-	signoff run signoff/lfnst.toml --early $(EARLY_ODB)
+	signoff run $(SIGNOFF_TOML) --early $(EARLY_ODB)
 
 CHECKED_ODB = $(FLOW_DIR)/detail.odb
 check-floorplan: detail
 	mkdir -p $(FLOW_DIR)/logs
 	CHECKED_ODB=$(CHECKED_ODB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
-# runs/place.png is drawn by this target and committed.
+# The placed picture is drawn by this target and committed.
 image: detail
-	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/detail.def -rd image=runs/place.png
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_DIR)/detail.def -rd image=$(PLACE_IMAGE)
 
-# runs/route.png is drawn from the routed block by this target and committed.
+# The routed picture is drawn from the routed block by this target and committed.
 # The script runs in OpenROAD's Python, which reads the database, and draws
 # with KLayout's Python module.
 route-image: final
-	FLOW_DIR=$(FLOW_DIR) IMAGE=runs/route.png $(OPENROAD) -python flow/route_image.py
+	FLOW_DIR=$(FLOW_DIR) IMAGE=$(ROUTE_IMAGE) $(OPENROAD) -python flow/route_image.py
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -106,16 +122,21 @@ model-test:
 bench-check:
 	signoff run signoff/lfnst.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
-ci: model-test carry-proof xprop bench-check eco1-bench-check ci-flow early check-floorplan
+ci: model-test carry-proof xprop bench-check eco1-bench-check ci-flow early check-floorplan x8-bench-check x8-flow-checks
+
+# The flow checks of one level in one make, so that they share its stages.
+.PHONY: flow-checks
+flow-checks: early check-floorplan
 
 # FOUR-STATE AND SCAN SIMULATIONS
 # Both read the kit's cell models from the platform in place. XPROP_RTL and
 # SCAN_ODB can point at another copy of the design. The clock tree stage
 # reorders the chains, so databases from it on take its chain file.
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-VERIF_DIR = build/verif
+VERIF_DIR ?= build/verif
 XPROP_RTL ?= $(RTL)
 XPROP_DIR ?= $(VERIF_DIR)/xprop
+SCAN_SCRIPT ?= tests/scan/scan_sim.py
 SCAN_ODB ?= $(FLOW_DIR)/detail.odb
 SCAN_DIR ?= $(VERIF_DIR)/scan
 SCAN_CHAINS ?= $(dir $(SCAN_ODB))scan_chains.txt
@@ -136,7 +157,7 @@ xprop:
 
 scan-sim:
 	mkdir -p $(SCAN_DIR)
-	python3 tests/scan/scan_sim.py $(SCAN_ODB) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) 2>&1 | tee $(SCAN_DIR)/scan_sim.log
+	python3 $(SCAN_SCRIPT) $(SCAN_ODB) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) 2>&1 | tee $(SCAN_DIR)/scan_sim.log
 
 include flow/backend.mk
 include flow/correlation.mk
@@ -144,19 +165,24 @@ include tests/routed/layout.mk
 include tests/routed/routed.mk
 include tests/views/views.mk
 include eco/eco1.mk
+include x8/x8.mk
 
 # SIGN-OFF
-# `make signoff` builds release 1.0 from this checkout to GDS and the
-# hand-off views and signs it off, while the ECO of release 1.1 runs beside
-# it on release 1.0's final database. Release 1.1 is signed off next, and
-# then the project's own checks run on both. It runs outside CI, for about
-# five hours on 8 threads. Each check runs even when one before it has
-# failed, and the target fails if any did. SIGNOFF_ARGS=--record writes the
-# figures to runs/signoff.csv.
+# `make signoff` builds and signs off every level from this checkout. The
+# eight-lane derivative lfnst_x8 builds in the background from the start.
+# Release 1.0 builds to GDS and its hand-off views and is signed off while
+# the ECO of release 1.1 runs beside it on release 1.0's final database.
+# Release 1.1 is signed off next, then lfnst_x8 once its stages are done,
+# and then the project's own checks run on all three. The detailed routes of
+# the two builds take turns (flow/backend.mk). It runs outside CI. Each
+# check runs even when one before it has failed, and the target fails if
+# any did. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 FINAL_SCAN_DIR = $(VERIF_DIR)/scan_final
 OWN_CHECKS = xprop check-routed-floorplan check-vt-mix check-stage-balance check-clones check-clone-equiv check-port-clocks check-views
 ECO_THREADS = 4
+X8_STAGES_LOG = build/x8_stages.log
+minutes_since = $$(( ($$(date +%s) - $(1) + 30) / 60 ))
 
 .PHONY: signoff scan-sim-final
 
@@ -164,20 +190,34 @@ scan-sim-final: final
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FLOW_DIR)/final.odb SCAN_CHAINS=$(FLOW_DIR)/scan_chains_cts.txt \
 	  SCAN_DIR=$(FINAL_SCAN_DIR)
 
-signoff: gds views
+signoff:
+	mkdir -p build
 	status=0; \
+	begin=$$(date +%s); \
+	{ $(MAKE) --no-print-directory x8-gds x8-views > $(X8_STAGES_LOG) 2>&1; code=$$?; \
+	  echo "SIGNOFF lfnst_x8 stages: $(call minutes_since,$$begin) min, exit $$code" >> $(X8_STAGES_LOG); exit $$code; } & x8=$$!; \
+	$(MAKE) --no-print-directory gds views || status=1; \
+	echo "SIGNOFF release 1.0 stages: $(call minutes_since,$$begin) min"; \
 	start=$$(date +%s); \
 	signoff run signoff/lfnst.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_lfnst.log 2>&1 & lfnst=$$!; \
 	$(MAKE) --no-print-directory eco1 THREADS=$(ECO_THREADS) || status=1; \
 	wait $$lfnst || status=1; \
 	cat build/signoff_lfnst.log; \
-	echo "SIGNOFF lfnst and the ECO stages: $$(( ($$(date +%s) - start + 30) / 60 )) min"; \
+	echo "SIGNOFF lfnst and the ECO stages: $(call minutes_since,$$start) min"; \
 	start=$$(date +%s); \
 	signoff run signoff/lfnst_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	echo "SIGNOFF lfnst_eco1: $$(( ($$(date +%s) - start + 30) / 60 )) min"; \
+	echo "SIGNOFF lfnst_eco1: $(call minutes_since,$$start) min"; \
 	start=$$(date +%s); \
-	for check in $(OWN_CHECKS) scan-sim-final $(ECO1_OWN_CHECKS); do \
+	wait $$x8 || status=1; \
+	tail -n 40 $(X8_STAGES_LOG); \
+	echo "SIGNOFF waited for the lfnst_x8 stages: $(call minutes_since,$$start) min"; \
+	start=$$(date +%s); \
+	signoff run signoff/lfnst_x8.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	echo "SIGNOFF lfnst_x8: $(call minutes_since,$$start) min"; \
+	start=$$(date +%s); \
+	for check in $(OWN_CHECKS) scan-sim-final $(ECO1_OWN_CHECKS) $(X8_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
-	echo "SIGNOFF own checks: $$(( ($$(date +%s) - start + 30) / 60 )) min"; \
+	echo "SIGNOFF own checks: $(call minutes_since,$$start) min"; \
+	echo "SIGNOFF all levels: $(call minutes_since,$$begin) min"; \
 	exit $$status

@@ -233,3 +233,68 @@ and then by one more reading of the rule, the RTL plan and the released design (
      - low
      - A new flop goes only where the next flop's scan input sits on the previous flop's output.
      - the edit stage's choice of link, and shift hold in sign-off of release 1.1 (runs/eco1.rst)
+
+Release 2.0
+===========
+
+The plan for lfnst_x8 was reviewed in the same way before its design work. The eight-lane
+datapath held up as read from the RTL: the latency count, the kernel-store slots, the result-buffer
+writes, the dequantized banks with a short candidate after a long one, the loads of the DC-only
+flag, the cell count and the IR drop. The five findings below concern how the block is built,
+checked and signed off. The last column names the check or run that covers each one, without a
+result until that run is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-21
+     - lfnst_x8 was never signed off by make signoff. The plan kept that target for release 1.x
+       and gave the derivative a target of its own, while a design is signed off only when one
+       make signoff from a clean checkout passes at every level. Run serially, the call would take
+       about 147 + 180 minutes, past a session's six hours if started in its first hour.
+     - high
+     - make signoff rebuilds and signs off all three levels. lfnst_x8's stages run in the
+       background from the start, beside release 1.0 and its ECO, and the detailed routes take
+       turns by a lock (flow/backend.mk).
+     - one make signoff from a clean checkout, with the minutes of each stage in the record of
+       the first full pass of lfnst_x8 (runs/x8-1.rst)
+   * - DR-22
+     - Judging 60% local density on the routed database fails. The four-lane block already peaks
+       at 62.9% routed (route-10), and eight lanes add x_j clones, hold buffers and the spare
+       cells.
+     - medium
+     - 60% is judged on the placed database, as for lfnst, and the routed peak is reported.
+     - floorplan check on the placed lfnst_x8 (make x8-check-floorplan), which fails a bin over
+       60%; the routed check (make x8-check-routed-floorplan) reports the routed peak
+   * - DR-23
+     - A wrapper lfnst_x8 around lfnst adds a level to every register path. The stage-balance
+       check matches core/... at the start of the path and fails with no stage register found,
+       and the fault scripts load_register and stretch_stage select nothing.
+     - medium
+     - The derivative's RTL patch (x8/rtl.patch) renames the top to lfnst_x8 and sets LANES to 8.
+       No wrapper level is added.
+     - stage-balance and clone checks on the routed lfnst_x8, with their fault entries
+       cost_stage_stretched and register_overloaded in its sign-off configuration
+   * - DR-24
+     - Spare cells read against the rule that every cell serves the function and every flop is
+       in a chain. Spare flops with tied inputs and open outputs cannot be in a chain, so the
+       scan checks fail whichever way the flops are built.
+     - medium
+     - Spare cells are placement cells added by the flow, like taps, and are reported apart from
+       the function's cells in every size figure. Spare flops take the ungated clock and join
+       the chains with D tied.
+     - floorplan and chain check, with its fault entry spare_cluster_removed; scan shift
+       simulation through every chain of the final netlist (make x8-scan-sim-final); spare cells
+       apart in the size figures of the run record
+   * - DR-25
+     - The plan set the aim of CI at 45 minutes, against the specification's 20.
+     - low
+     - lfnst_x8's jobs run beside lfnst's, and CI keeps the aim of 20 minutes.
+     - make ci runs x8-bench-check and x8-flow-checks beside lfnst's jobs; CI's minutes in the
+       record of each landing

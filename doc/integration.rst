@@ -186,8 +186,8 @@ The block takes the last beat only when it can start the candidate's passes at o
 The first result beat is transferred at most 608 cycles after the candidate's last coefficient
 beat, with res_ready high. The core's mode-decision schedule may rely on that figure for every
 candidate. While res_ready is low the block goes on working until eight results wait, and then
-holds the next candidate's last beat. An eight-lane build would double the rate and have a bound
-of 320 cycles.
+holds the next candidate's last beat. lfnst_x8, the eight-lane block (section lfnst_x8), doubles
+the rate and has a bound of 320 cycles.
 
 Units
 =====
@@ -281,3 +281,41 @@ The core can signal the chosen index as it is, with no LfnstDcOnly test of its o
 block is release 1.0's layout with 34 cells added, so its LEF and Liberty views are in views/eco1
 beside release 1.0's in views/. The README says which release is the current hand-off.
 
+lfnst_x8
+========
+
+lfnst_x8 is the engine built with eight lanes, a hard block of its own for a core that needs twice
+the rate. The core sees release 1.1's ports, protocol, configuration, reset, scan protocol and
+results, so these notes apply to it except in the points below.
+
+===========================  ==================================  ==================================
+item                         lfnst                               lfnst_x8
+===========================  ==================================  ==================================
+cell in GDS, LEF, Liberty    ``lfnst``                           ``lfnst_x8``
+die                          201.690 x 134.460 um                206.172 x 137.430 um
+core                         197.370 x 130.140 um                201.852 x 133.110 um
+committed views              views/ (release 1.0), views/eco1    views/x8
+long candidates              every 384 cycles, 2.6 M/s           every 192 cycles, 5.2 M/s
+short candidates             every 128 cycles                    every 64 cycles
+latency bound                608 cycles                          320 cycles
+===========================  ==================================  ==================================
+
+The views are views/x8/lfnst_x8.lef, views/x8/lfnst_x8_ss.lib and views/x8/lfnst_x8_ff.lib.
+``make x8-views`` writes them into build/x8/flow/views and ``make x8-gds`` writes
+build/x8/flow/final.gds. Every sign-off run of lfnst_x8 checks that the committed files equal a
+fresh build.
+
+The outline follows the first synthesis at eight lanes and is recomputed from each synthesis
+until the RTL of lfnst_x8 is frozen. The chip takes it from the committed LEF.
+
+The pins keep lfnst's order, edges and layer, and the same fractions of the die width as in the
+table of section Ports and pins. On the 206.172 um south edge every pin therefore stands at
+another x than on lfnst. The transform block that abuts lfnst_x8 must line up with the pins of
+lfnst_x8's LEF, not with those of lfnst.
+
+lfnst_x8 carries clusters of spare cells on a grid of at most 20 um, for metal-only changes.
+They change nothing at the pins, but the spare flops are in the scan chains, so the chain lengths
+are those of lfnst_x8's chain file.
+
+The timing arcs, port margins, clock insertion delays, supply straps, IR drop and power in these
+notes are lfnst's figures and do not carry over. lfnst_x8's figures come from its sign-off run.

@@ -466,3 +466,24 @@ candidates sent back to back, chosen so that the rule decides: a DC-only or all-
 is cheapest, winners with only l_1, only l_2 or only l_15 nonzero, eight-output candidates whose
 only level is l_0, short candidates, and ties of an eligible kernel with off. It runs after
 extremes (+then=dconly) and after backpressure with ready=random and seed=3.
+
+lfnst_x8
+========
+
+lfnst_x8 is the engine built with eight lanes, as a block of its own. Its ports, fields, beats,
+parser, configuration, reset, scan protocol and results are release 1.1's as given above, DC-only
+rule included, and for the same candidate stream it returns the same results as release 1.1. Its
+LEF macro and Liberty cell are named ``lfnst_x8``. Its outline, pins and views are given in the
+Sintra-LFNST integration notes, section lfnst_x8.
+
+Its timing is the eight-lane column of the table in section Timing at the ports. A long candidate
+is accepted every 192 cycles (5.2 M candidates/s at 1.0 GHz), and the first result beat follows a
+candidate's last coefficient beat within 320 cycles. The longest wait for cand_ready of a beat
+other than a candidate's last two coefficient beats is four long passes, which is 384 cycles.
+
+The bench built for lfnst_x8 uses these figures. Its latency check fails above 320 cycles and
+its held-beat check above 384 cycles, and its workload run fails an interval above 192 cycles and
+reports 8 lanes. Every other check and run is as above.
+
+The scan chains of lfnst_x8 also hold its spare flops, which are kept unused for metal-only
+changes, so the chain lengths are its own. The layout's chain file gives them.

@@ -15,6 +15,9 @@ corrected after the first synthesis, as the section Units explains. What the cor
 specified in the Sintra-LFNST interface document, and what the core must provide is in the
 Sintra-LFNST integration notes.
 
+A second block, ``lfnst_x8``, is the same engine built with eight lanes, at twice the rate. It is
+described in the section Release 2.0 below.
+
 Arithmetic
 ==========
 
@@ -95,10 +98,11 @@ interface document, and where the flag is gathered is described under Release 1.
 Units
 =====
 
-LANES sizes both arrays and the quantizer. It is 4 in the built block, and 8 is the other legal
-value, since each lane owns P = 16/LANES rows of the kernel. The first synthesis gave 84,114 cells
-at eight lanes and 66,506 at four, so four lanes is the nearer to the planned size and is the one
-we build. The planned size is corrected in the floorplan section.
+LANES sizes both arrays and the quantizer. It is 4 in lfnst, and 8 is the other legal value, since
+each lane owns P = 16/LANES rows of the kernel. The trial synthesis gave 84,114 cells at eight
+lanes and 66,506 at four, so four lanes is the nearer to the planned size and is the one lfnst is
+built with. The planned size is corrected in the floorplan section. lfnst_x8 is built with eight
+lanes (section Release 2.0).
 
 ================  =========================  ================================================
 unit              modules                    contents
@@ -470,6 +474,196 @@ with the rate term, whatever the spacing.
 In the layout, synthesis has spread the compare over a carry tree, and no net carries ``lower``.
 One net carries its complement first, and five buffered copies follow it. The ECO puts one OR2
 of that net and the inverted flag between its driver and its loads.
+
+Release 2.0: lfnst_x8 at eight lanes
+====================================
+
+lfnst_x8 is a second block with the engine built at LANES = 8. It accepts a long candidate every
+192 cycles instead of 384, and its latency bound is the 320 cycles on which the core's
+mode-decision schedule is built. Its function is release 1.1's, DC-only rule included, and it
+matches release 1.1's model bit for bit. Results do not depend on the lane count, so the model,
+the cases and the bench's checks are release 1.1's. lfnst stays released and is built from the
+same commit.
+
+Sources
+-------
+
+``make x8-src`` copies rtl/, model/, tb/, the cases and our test benches into build/x8/src,
+applies release 1.1's patches from eco/eco1 and then the derivative's own patches from x8/:
+
+- rtl.patch renames the top module to ``lfnst_x8`` and sets its LANES default to 8, so that the
+  LEF macro and the Liberty cell cannot be taken for release 1.x's ``lfnst``.
+- bench.patch sets the bench's LANES to 8 and instantiates lfnst_x8. Nothing else in the bench
+  changes, and its latency and interval limits follow from LANES.
+- Patches of their own give the four-state and scan benches the top's name and the carry proof
+  the lane count.
+
+No wrapper level is added. The register paths stay ``core/...``, so the stage-balance and clone
+checks and their fault scripts find the same registers as in lfnst (DR-23). rtl/, tb/ and release
+1.1's patches are locked and stay as they are. The flow stage scripts and our own checks are
+lfnst's, configured for this level by x8/level.mk through LFNST_TOP, LFNST_OUTLINE and
+LFNST_SPARE_PITCH.
+
+Schedule and latency
+--------------------
+
+The pass schedule above covers both lane counts, and its timing figures are counted at eight
+lanes, so they hold for lfnst_x8 as they stand.
+
+===========================================  ===================================
+figure                                       lfnst_x8
+===========================================  ===================================
+rows per lane, P                             2
+long pass, 48 * P                            96 cycles
+short pass, 16 * P                           32 cycles
+Q, forward pass end to inverse pass start    9 cycles
+kernel-store reads                           forward on even cycles, inverse on
+                                             odd cycles
+first result beat, planned                   edge 318 at the latest
+latency bound, 3 * 96 + 32                   320 cycles
+interval, long candidates, 1,536 / 8         192 cycles, 5.2 M/s at 1.0 GHz
+interval, short candidates, 512 / 8          64 cycles
+===========================================  ===================================
+
+That count leaves two cycles inside the bound. We therefore add no stage at eight lanes to the
+latency path (final add, quantize, dequantize, inverse tree, distortion, rate, cost, compare and
+formatter), and close timing by moving carry-save levels across registers, by cloning, by placement
+and by Vt. The bench's workload run measures the interval and the worst latency, and sign-off
+holds them to the goals of the level.
+
+Eight lanes change the loads but not the flow of data.
+
+- Each x_j reaches eight forward lanes instead of four, so its register has twice the loads and
+  more clones. A kernel byte still feeds one lane of each array.
+- The inverse tree sums eight products, so its first stage takes 40 rows instead of 20 and gains
+  two carry-save levels. The distortion accumulator has no lane parameter and does not change.
+- The quantizer has eight units, and the rate sum takes four rows a cycle.
+- While passes overlap, every even cycle of a kernel macro carries a forward read and every odd
+  cycle an inverse read, so the slots leave no spare cycle at P = 2. Configuration writes still
+  come only while no handed-over candidate has reads left.
+- The pass context moves on before any level of the pass has left the quantizer. The DC-only
+  flag is gathered with the rate sum, not with the context, so it still sees every level (DR-16).
+  Run dconly covers it on the eight-lane copy.
+
+Size
+----
+
+The trial synthesis at eight lanes gave 84,114 cells before the arithmetic helpers were folded,
+and we expected about 78,000 after. The first synthesis at eight lanes gives 74,507 synthesized
+standard cells and 6 macros, with 9,603 flops and 13,390 um2 of Liberty area including the
+macros. lfnst's netlist of run route-10 has 61,422 synthesized cells. The planned size of
+lfnst_x8 is therefore 74,507 synthesized cells, about 3,500 fewer than we expected. The flow adds
+hold buffers and clones to these, and the spare cells are counted apart. The cell ceiling of the
+level is 100,000.
+
+Outline
+-------
+
+The outline is sized as lfnst's. The standard cells after the scan swap, with taps and spare
+cells, plus the macros fill 54% of the core, which sits 2.16 um inside a 3:2 die with the long
+edge south. Our estimate was about 216 x 144 um. From the first synthesis at eight lanes the
+floorplan script counts these areas:
+
+=======================================================================  =======
+item                                                                     um2
+=======================================================================  =======
+synthesized standard cells                                               9,400.2
+scan swap, 9,603 flops at +0.073 um2                                     701.0
+tap cells                                                                158.1
+spare cells, 847 cells in 77 clusters                                    129.1
+macros                                                                   4,093.1
+total                                                                    14,481.5
+core at 54% (14,481.5 / 0.54)                                            26,818
+=======================================================================  =======
+
+A die of height H with the core 2.16 um inside needs (1.5 H - 4.32) (H - 4.32) = 26,818, which
+gives H = 137.3 um. The taps and the spare clusters depend on the core size, so the script
+iterates before it rounds. The core height is rounded to whole rows of 0.27 um (493 rows) and the
+core width to sites of 0.054 um. The die is 206.172 x 137.430 um (28,334 um2), about 9% less
+than our estimate, and its core of 201.852 x 133.110 um is 53.9% full.
+
+Until RTL freeze the outline is recomputed from each synthesis (LFNST_OUTLINE = 0.54 in
+x8/level.mk). At freeze it is fixed, and the die area joins the limits as a goal.
+
+Floorplan and pins
+------------------
+
+The floorplan is lfnst's arrangement, resized to the new outline. The floorplan script finds the
+macros and pins by query and places them as for lfnst.
+
+- The kernel macros stand in the middle of the north edge, A mirrored and B not, with the 18 um
+  channel between them.
+- The forward array takes the west half and the inverse array the east half.
+- The south band, 40 um tall, holds the ports, the parser, the descriptor queue and the
+  formatter.
+- The coefficient buffers stand on the west edge just above the band, and the result buffers on
+  the east edge.
+- Macro orientations, keep-outs and density bands are lfnst's.
+
+Local placement density must stay under 60% on the placed database, where the floorplan check
+judges it as for lfnst. The routed check reports the routed peak beside it (DR-22).
+
+The pins are lfnst's ports, in lfnst's south-edge order on M5, with the candidate stream west of
+the result stream. Clock, reset and scan are on the north edge, clk at its middle.
+flow/pin_order.txt gives every group its span as a fraction of the die width, and lfnst_x8 uses
+the same fractions. The pins therefore spread over the longer south edge of 206.172 um, and the x
+of each pin differs from lfnst's.
+
+Spare cells
+-----------
+
+lfnst_x8 carries spare cells for metal-only changes. They are placement cells added by the flow,
+like taps, not logic of the RTL, and they add nothing to the function. Every cluster holds these
+cells:
+
+============  =======  ====================================================================
+cell          count    connection
+============  =======  ====================================================================
+NAND2x1       1        inputs on the cluster's tie net, output open
+NOR2x1        1        inputs on the tie net, output open
+INVx2         1        input on the tie net, output open
+BUFx2         1        input on the tie net, output open
+AOI22x1       1        inputs on the tie net, output open
+OAI22x1       1        inputs on the tie net, output open
+XOR2x1        1        inputs on the tie net, output open
+AO22x1        1        inputs on the tie net, output open
+SDFHx1        2        D on the tie net, CLK on the ungated clock, SE on scan_en, in a chain
+TIELOx1       1        drives the tie net
+============  =======  ====================================================================
+
+ASAP7 has no 2:1 mux, so AO22x1 with the cluster's inverter on one select stands in for it.
+
+The clusters are created after global placement, one in the middle of each rectangle of a grid
+over the core whose pitch is at most 20 um (LFNST_SPARE_PITCH). A point on a macro or its halo
+moves to the nearest free point. The outline above gives 11 x 7 clusters. Gates and their tie nets are marked
+do-not-touch, so that repair leaves them alone. Flops stay free for the tree builder and the
+stitch, and they take the clock of the reset synchronizer's first stage, which comes from clk
+with no clock gate on the way. Each spare flop joins a scan chain like any other flop, so the
+chain rules hold and a flop taken into use is already clocked and tested. Detailed placement
+legalizes the clusters with the rest of the cells.
+
+Every size figure reports the spare cells apart from the function's cells (DR-24). The floorplan
+script prints their area on its own, and the floorplan check gives their count and area apart
+from the other cells. The check also fails when a cluster is missing or incomplete, a spare pin
+is on the wrong net, a gate is not do-not-touch, a flop is not on the ungated clock, or a point
+of the rows lies more than the pitch from the nearest cluster.
+
+Sign-off and build
+------------------
+
+- The level is ``lfnst_x8`` (signoff/lfnst_x8.toml, top module lfnst_x8), with clock ``clk``,
+  modes ``func`` and ``shift``, and the port prefixes and figures of lfnst.
+- Its locked limits hold lfnst's clocks, port budgets, IR limit, layers and macro power, the cell
+  ceiling, and goals of 8 lanes, an interval of at most 192 cycles and a latency of at most 320
+  cycles.
+- Our own checks run on lfnst_x8 as on lfnst, with fault entries of their own in its sign-off
+  configuration.
+- ``make x8-<stage>`` runs a stage of the shared flow in build/x8/flow.
+- ``make signoff`` builds and signs off all three levels from a clean checkout. lfnst_x8's stages
+  run in the background from the start, beside release 1.0 and its ECO, and the detailed routes
+  take turns by a lock to bound the memory in use (DR-21).
+- CI runs lfnst_x8's bench check and its flow checks through placement beside lfnst's jobs, and
+  keeps the aim of 20 minutes (DR-25).
 
 Verification
 ============

@@ -22,7 +22,16 @@ views: $(call stamp,views)
 
 $(eval $(call own_stage,cts,detail))
 $(eval $(call own_stage,route,cts))
-$(eval $(call own_stage,droute,route))
+
+# DETAILED ROUTES TAKE TURNS
+# Release 1.0 and lfnst_x8 build side by side in make signoff, and each
+# detailed route peaks near 20 GB, so the routes hold a lock in turn.
+ROUTE_LOCK = build/route.lock
+$(call stamp,droute): | $(call stamp,route)
+	mkdir -p $(FLOW_DIR)/logs
+	FLOW_DIR=$(FLOW_DIR) flock $(ROUTE_LOCK) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(FLOW_DIR)/logs/droute.log
+	rm -f $(STAMPS)/droute.*
+	touch $@
 $(eval $(call own_stage,finish,eco))
 
 # ECO
@@ -37,7 +46,7 @@ $(call stamp,eco): | $(call stamp,droute)
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)_extract.log
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS).log
 	for attempt in 1 2 3; do \
-	  if FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)_route_$$attempt.log; then break; fi; \
+	  if FLOW_DIR=$(FLOW_DIR) flock $(ROUTE_LOCK) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)_route_$$attempt.log; then break; fi; \
 	  pin=$$(sed -n 's/.*DRT-1231.* Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOGS)_route_$$attempt.log | head -1); \
 	  if [ -z "$$pin" ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
 	  echo "$$pin" >> $(FLOW_DIR)/reports/eco_no_access.txt; \
@@ -76,7 +85,7 @@ $(call stamp,gds): | $(call stamp,finish)
 	  --lef-files $(STREAM_LEFS) \
 	  --reference-dir $(FLOW_DIR)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
-	  -rd design_name=lfnst \
+	  -rd design_name=$(LFNST_TOP) \
 	  -rd in_def=$(FLOW_DIR)/final.def \
 	  -rd in_files='$(STREAM_GDS)' \
 	  -rd seal_file= \
@@ -118,5 +127,5 @@ clock-wire: final
 .PHONY: update-views
 
 update-views: views
-	mkdir -p views
-	cp $(VIEWS_DIR)/lfnst.lef $(VIEWS_DIR)/lfnst_ss.lib $(VIEWS_DIR)/lfnst_ff.lib views/
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS_DIR)/$(LFNST_TOP).lef $(VIEWS_DIR)/$(LFNST_TOP)_ss.lib $(VIEWS_DIR)/$(LFNST_TOP)_ff.lib $(COMMITTED_VIEWS)/

@@ -1,5 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set design_top [expr {[info exists ::env(LFNST_TOP)] ? $::env(LFNST_TOP) : "lfnst"}]
 
 # LIBERTY BY CORNER
 # Stages after placement repair hold at SS and FF in one session, and the

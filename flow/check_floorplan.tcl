@@ -1,5 +1,6 @@
 source flow/netlist.tcl
 source flow/macros.tcl
+source flow/spare_cells.tcl
 read_db $::env(CHECKED_ODB)
 set block [ord::get_db_block]
 set stage [expr {[info exists ::env(CHECKED_STAGE)] ? $::env(CHECKED_STAGE) : "placed"}]
@@ -35,6 +36,7 @@ set columns [expr {([$core xMax] - [$core xMin] + $bin - 1) / $bin}]
 set used_area 0.0
 set cell_area {}
 set areas {}
+set counts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
@@ -45,8 +47,11 @@ foreach inst [$block getInsts] {
     set kind taps
   } elseif {[$master getType] eq "CORE_SPACER"} {
     set kind fillers
+  } elseif {[is_spare $inst]} {
+    set kind spares
   }
   dict incr areas $kind [expr {wide($area)}]
+  dict incr counts $kind
   if {$kind eq "fillers"} continue
   set used_area [expr {$used_area + $area}]
   if {[$master isBlock]} continue
@@ -83,10 +88,12 @@ dict for {key area} $cell_area {
 }
 puts [format "UTILIZATION %.1f%% of a %.2f x %.2f um core; peak density %.1f%% in bin %s" \
   $utilization [microns [$core dx]] [microns [$core dy]] $peak $peak_bin]
-set figures [lmap kind {cells taps macros fillers} {
-  expr {([dict exists $areas $kind] ? [dict get $areas $kind] : 0) / double($dbu * $dbu)}
-}]
-puts [format "AREA cells %.1f, taps %.1f, macros %.1f um2, fillers %.1f um2 not counted" {*}$figures]
+set figures {}
+foreach kind {cells spares taps macros fillers} {
+  lappend figures [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+  lappend figures [expr {([dict exists $areas $kind] ? [dict get $areas $kind] : 0) / double($dbu * $dbu)}]
+}
+puts [format "AREA cells %d (%.1f um2), spare cells %d (%.1f), taps %d (%.1f), macros %d (%.1f), fillers %d (%.1f) not counted" {*}$figures]
 if {$utilization > 60.0} {
   fail [format "utilization %.1f%% is over 60%%" $utilization]
 } else {
@@ -365,6 +372,144 @@ if {$enabled != [dict size $flops]} {
   fail "[expr {[dict size $flops] - $enabled}] flops have SE off scan_en"
 } else {
   pass "every SE on scan_en"
+}
+
+# SPARE CELLS
+# With LFNST_SPARE_PITCH set, a cluster of every kind of spare cell must
+# stand on each point of the grid. Each gate has every input on the
+# cluster's tie cell, no load and do-not-touch set, and each flop its D on
+# the tie, the ungated clock and scan_en. The largest distance from a point
+# of the rows to the nearest cluster is judged below.
+if {[info exists ::env(LFNST_SPARE_PITCH)]} {
+  set pitch $::env(LFNST_SPARE_PITCH)
+  set flop_nets {D tie CLK * SE * SI * QN *}
+
+  # The clock tree's buffers and inverters are walked back to the port, and
+  # no clock gate may stand on the way.
+  proc clock_source {net} {
+    while {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [$bterm getName]
+        }
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|CKINV|INV|HB)} [[$driver getMaster] getName]]} {
+        return [expr {$driver eq "" ? "nothing" : [$driver getName]}]
+      }
+      set net "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    return "nothing"
+  }
+  set clusters {}
+  set spare_count 0
+  set wrong 0
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst]} continue
+    incr spare_count
+    if {![regexp {^(spare_c\d+_r\d+)_(\w+)$} [$inst getName] -> cluster role]} {
+      fail "[$inst getName] is named after no cluster"
+      incr wrong
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend clusters $cluster [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set low ${cluster}_low
+    if {[is_flop $inst]} {
+      set source [clock_source [[$inst findITerm CLK] getNet]]
+      if {$source ne "clk"} {
+        fail "spare flop [$inst getName] is clocked from $source, not straight from clk"
+        incr wrong
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      if {[is_flop $inst]} {
+        set expected [dict get $flop_nets $pin]
+        if {$expected eq "tie"} {
+          set expected $low
+        }
+      } elseif {[$iterm isInputSignal] || $role eq "tie"} {
+        set expected $low
+      } else {
+        set expected ""
+      }
+      if {![string match $expected $net_name]} {
+        fail "spare pin [$inst getName]/$pin is on '$net_name', not '$expected'"
+        incr wrong
+      }
+    }
+    if {![is_flop $inst] && ![$inst isDoNotTouch]} {
+      fail "spare cell [$inst getName] is not do-not-touch"
+      incr wrong
+    }
+  }
+  set kinds [expr {[llength $spare_gates] / 2 + [llength $spare_flops] / 2 + 1}]
+  set expected_clusters [expr {int(ceil([microns [$core dx]] / $pitch) * ceil([microns [$core dy]] / $pitch))}]
+  dict for {cluster cells} $clusters {
+    if {[llength $cells] != $kinds} {
+      fail "cluster $cluster holds [llength $cells] cells, not $kinds"
+      incr wrong
+    }
+  }
+  if {[dict size $clusters] != $expected_clusters} {
+    fail "[dict size $clusters] spare clusters, not the $expected_clusters of a $pitch um grid"
+  } elseif {!$wrong} {
+    pass "$spare_count spare cells in [dict size $clusters] clusters of $kinds, inputs tied, outputs free but for the chains"
+  }
+
+  # Distance from points 1 um apart on the rows to the nearest cluster's
+  # middle.
+  set centers {}
+  dict for {cluster cells} $clusters {
+    set xs [lmap cell $cells {lindex $cell 0}]
+    set ys [lmap cell $cells {lindex $cell 1}]
+    lappend centers [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+  }
+  set farthest 0.0
+  set farthest_point ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {([$box yMin] - [$core yMin]) % (4 * ([$box yMax] - [$box yMin])) != 0} continue
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $dbu} {
+      set nearest Inf
+      foreach center $centers {
+        lassign $center cx cy
+        set distance [expr {hypot($x - $cx, [$box yMin] - $cy)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_point [format "(%.1f, %.1f)" [microns $x] [microns [$box yMin]]]
+      }
+    }
+  }
+  # A point can lie half a diagonal of the grid from its cluster's point,
+  # 0.71 of the pitch, and a cluster may stand up to 6 um off its point
+  # where the rows there are crowded, so one pitch is allowed.
+  set farthest [microns $farthest]
+  set limit $pitch
+  if {$farthest > $limit} {
+    fail [format "a point of the rows at %s lies %.1f um from the nearest spare cluster, over %.1f um" $farthest_point $farthest $limit]
+  } else {
+    pass [format "every point of the rows within %.1f um of a spare cluster (farthest %s), limit %.1f um" $farthest $farthest_point $limit]
+  }
 }
 
 # ROUTING LAYERS

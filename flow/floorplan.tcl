@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/macros.tcl
-read_stage $flow_dir/results/asap7/lfnst/base/1_synth.odb
+read_stage $flow_dir/results/asap7/$design_top/base/1_synth.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -28,16 +28,47 @@ foreach inst [$block getInsts] {
 }
 set scan_area [expr {0.073 * $flops}]
 
+# LFNST_OUTLINE gives the core as "width height" in um, or, until RTL
+# freeze, the utilization from which a 3:2 die is sized for this netlist.
+# Spare cells (flow/spare.tcl) are counted in once LFNST_SPARE_PITCH sets
+# their grid.
 set margin 2.16
-set core_width 197.370
-set core_height 130.140
+set outline [expr {[info exists ::env(LFNST_OUTLINE)] ? $::env(LFNST_OUTLINE) : "197.370 130.140"}]
+set spare_pitch [expr {[info exists ::env(LFNST_SPARE_PITCH)] ? $::env(LFNST_SPARE_PITCH) : 0}]
+source flow/spare_cells.tcl
+
+proc tap_area {core_width core_height} {
+  set tap_count [expr {round($core_height / 0.27) * (2 + ceil($core_width / 25.0))}]
+  return [expr {$tap_count * 0.108 * 0.27}]
+}
+
+proc spare_area {core_width core_height} {
+  if {$::spare_pitch == 0} {
+    return 0.0
+  }
+  set clusters [expr {ceil($core_width / $::spare_pitch) * ceil($core_height / $::spare_pitch)}]
+  return [expr {$clusters * [spare_cluster_area]}]
+}
+
+if {[llength $outline] == 2} {
+  lassign $outline core_width core_height
+} else {
+  set core_height 100.0
+  for {set step 0} {$step < 20} {incr step} {
+    set core_width [expr {1.5 * ($core_height + 2 * $margin) - 2 * $margin}]
+    set used [expr {$cell_area + $scan_area + $macro_area + [tap_area $core_width $core_height] + [spare_area $core_width $core_height]}]
+    set core_height [expr {sqrt($used / $outline / 1.5 + pow($margin / 3.0, 2)) - $margin / 3.0}]
+  }
+  set core_height [expr {round($core_height / 0.27) * 0.27}]
+  set core_width [expr {round((1.5 * ($core_height + 2 * $margin) - 2 * $margin) / 0.054) * 0.054}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-set tap_count [expr {round($core_height / 0.27) * (2 + ceil($core_width / 25.0))}]
-set tap_area [expr {$tap_count * 0.108 * 0.27}]
-puts [format "AREA cells %.1f scan %.1f (%d flops) taps %.1f macros %.1f um2, %.1f%% of the core" \
-  $cell_area $scan_area $flops $tap_area $macro_area \
-  [expr {100 * ($cell_area + $scan_area + $tap_area + $macro_area) / ($core_width * $core_height)}]]
+set tap_area [tap_area $core_width $core_height]
+set spare_area [spare_area $core_width $core_height]
+puts [format "AREA cells %.1f scan %.1f (%d flops) taps %.1f spare %.1f macros %.1f um2, %.1f%% of the core" \
+  $cell_area $scan_area $flops $tap_area $spare_area $macro_area \
+  [expr {100 * ($cell_area + $scan_area + $tap_area + $spare_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "AREA die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -10,8 +10,8 @@ file mkdir $views_dir
 # model would count into every arc.
 read_spef $flow_dir/final.spef
 read_sdc flow/lfnst_views.sdc
-set library $views_dir/lfnst_$corners.lib
-write_timing_model -scene $corners -library_name lfnst_$corners -cell_name lfnst $library
+set library $views_dir/${design_top}_$corners.lib
+write_timing_model -scene $corners -library_name ${design_top}_$corners -cell_name $design_top $library
 
 # The Liberty file is committed, so it names its generator on its first
 # line.

@@ -34,6 +34,11 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# SPARE CELLS
+if {[info exists ::env(LFNST_SPARE_PITCH)]} {
+  source flow/spare.tcl
+}
+
 write_db $flow_dir/place.odb
 
 # CHECKS

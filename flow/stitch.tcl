@@ -110,13 +110,14 @@ foreach order $chains {
 }
 
 # CLEAN-UP
-# Tie cells and buffers left without loads by the cut are removed.
+# Tie cells and buffers left without loads by the cut are removed. Spare
+# cells are do-not-touch and stay.
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(TIELO|TIEHI|BUF)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(TIELO|TIEHI|BUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set output [output_of $inst]
     set net [$output getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue

@@ -13,4 +13,4 @@ set mode $::env(VIEW_MODE)
 read_spef $flow_dir/final.spef
 set ::clock_tree_built 1
 read_constraints flow/lfnst_$mode.sdc
-write_sdc -no_timestamp $views_dir/lfnst_$mode.sdc
+write_sdc -no_timestamp $views_dir/${design_top}_$mode.sdc

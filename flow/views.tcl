@@ -6,7 +6,7 @@ file mkdir $views_dir
 
 # ABSTRACT
 # The LEF is committed, so it names its generator on its first lines.
-set lef $views_dir/lfnst.lef
+set lef $views_dir/$design_top.lef
 write_abstract_lef -bloat_occupied_layers $lef
 set file [open $lef r]
 set text [read $file]
@@ -17,11 +17,11 @@ puts -nonewline $file $text
 close $file
 
 # NETLIST
-write_verilog -remove_cells [physical_masters] $views_dir/lfnst.v
+write_verilog -remove_cells [physical_masters] $views_dir/$design_top.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so the SS and FF files hold the
 # same extraction of the routed block.
 foreach corner {ss ff} {
-  file copy -force $flow_dir/final.spef $views_dir/lfnst_$corner.spef
+  file copy -force $flow_dir/final.spef $views_dir/${design_top}_$corner.spef
 }

@@ -1,5 +1,6 @@
 # deliberate test bug: pin cand_data[0] of the LEF abstract moves 1.08 um east along the south edge
-set lef [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/flow/views"}]/lfnst.lef
+set top [expr {[info exists ::env(LFNST_TOP)] ? $::env(LFNST_TOP) : "lfnst"}]
+set lef [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/flow/views"}]/$top.lef
 set file [open $lef r]
 set lines [split [read -nonewline $file] "\n"]
 close $file

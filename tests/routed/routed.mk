@@ -5,7 +5,7 @@
 ROUTED_DIR ?= build/flow
 EQUIV_REPORT ?= build/signoff/lfnst/report.json
 PARASITICS ?= spef
-CHECKS_DIR = build/checks
+CHECKS_DIR ?= build/checks
 ROUTED_CHECKS = vt_mix stage_balance clones clone_equiv port_clocks
 routed_target = check-$(subst _,-,$(1))
 

@@ -50,11 +50,12 @@ foreach {pattern unit} $judged {
 if {![llength $data_pins]} {
   verdict "STAGE BALANCE"
 }
+set top [expr {[info exists ::env(LFNST_TOP)] ? $::env(LFNST_TOP) : "lfnst"}]
 set others {}
 foreach cell [all_registers -edge_triggered -cells] {
   set module [file dirname [get_full_name $cell]]
   if {[unit_of $module] eq ""} {
-    dict set others [expr {$module eq "." ? "lfnst" : $module}] 1
+    dict set others [expr {$module eq "." ? $top : $module}] 1
   }
 }
 puts "NOTE registers of [join [lsort [dict keys $others]] {, }] hold no multiply, quantize or cost stage and are not judged"

@@ -11,7 +11,9 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--layer-map", required=True)
+parser.add_argument("--top", default="lfnst")
 args = parser.parse_args()
+TOP = args.top
 
 failures = 0
 
@@ -91,8 +93,8 @@ def compare_pins(view, found):
 for path in args.liberty:
     text = read(path)
     cell = re.search(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text)
-    if not cell or cell.group(1) != "lfnst":
-        fail(f"{path} has no cell lfnst")
+    if not cell or cell.group(1) != TOP:
+        fail(f"{path} has no cell {TOP}")
         continue
     found = {}
     for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+?)\"?\s*\)\s*\{\s*direction\s*:\s*(\w+)\s*;", text):
@@ -101,10 +103,10 @@ for path in args.liberty:
 
 # NETLIST PINS
 text = read(args.netlist)
-module = re.search(r"^module\s+lfnst\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
+module = re.search(r"^module\s+" + TOP + r"\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
 found = {}
 if not module:
-    fail(f"{args.netlist} has no module lfnst")
+    fail(f"{args.netlist} has no module {TOP}")
 else:
     declarations = re.finditer(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", module.group(2), re.M)
     for direction, high, low, names in (match.groups() for match in declarations):
@@ -139,8 +141,8 @@ for name, number, datatype in re.findall(r"'(\w+)\.LABEL : (\d+)/(\d+)'", read(a
 layout = db.Layout()
 layout.read(args.gds)
 tops = layout.top_cells()
-if len(tops) != 1 or tops[0].name != "lfnst":
-    fail(f"{args.gds} has the top cells {[cell.name for cell in tops]}, not lfnst alone")
+if len(tops) != 1 or tops[0].name != TOP:
+    fail(f"{args.gds} has the top cells {[cell.name for cell in tops]}, not {TOP} alone")
     verdict()
 top = tops[0]
 box = top.dbbox()
@@ -148,7 +150,7 @@ gds_box = [box.left, box.bottom, box.right, box.top]
 if any(abs(a - b) > 1e-6 for a, b in zip(gds_box, die_box)):
     fail(f"GDS top cell spans {gds_box} um, the die {die_box} um")
 else:
-    print(f"PASS GDS top cell lfnst spans the die, {die_box[2] - die_box[0]:.3f} x {die_box[3] - die_box[1]:.3f} um")
+    print(f"PASS GDS top cell {TOP} spans the die, {die_box[2] - die_box[0]:.3f} x {die_box[3] - die_box[1]:.3f} um")
 
 labels = {}
 for (number, datatype) in set(layer_map.values()):

@@ -1,5 +1,6 @@
 set flow_dir $::env(FLOW_DIR)
-set lef $::env(VIEWS_DIR)/lfnst.lef
+set top [expr {[info exists ::env(LFNST_TOP)] ? $::env(LFNST_TOP) : "lfnst"}]
+set lef $::env(VIEWS_DIR)/$top.lef
 set failures 0
 
 proc fail {message} {
@@ -21,9 +22,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 read_lef -library $lef
-set master [[ord::get_db] findMaster lfnst]
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
-  fail "$lef has no macro lfnst"
+  fail "$lef has no macro $top"
   puts "VIEWS LEF FAIL ($failures)"
   exit 1
 }

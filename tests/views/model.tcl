@@ -1,5 +1,6 @@
 set corner $::env(VIEW_CORNER)
-set library $::env(VIEWS_DIR)/lfnst_$corner.lib
+set top [expr {[info exists ::env(LFNST_TOP)] ? $::env(LFNST_TOP) : "lfnst"}]
+set library $::env(VIEWS_DIR)/${top}_$corner.lib
 set checks_dir $::env(CHECKS_DIR)
 source tests/views/ports.tcl
 read_liberty $library
@@ -9,7 +10,7 @@ read_liberty $library
 set names {}
 set declarations {}
 set connections {}
-foreach port [get_lib_pins lfnst_$corner/lfnst/*] {
+foreach port [get_lib_pins ${top}_$corner/$top/*] {
   if {[$port is_bus_bit]} continue
   set name [$port name]
   set range ""
@@ -31,7 +32,7 @@ set wrapper $checks_dir/lfnst_model_$corner.v
 set file [open $wrapper w]
 puts $file "module lfnst_model ([join $names {, }]);"
 puts $file [join $declarations "\n"]
-puts $file "  lfnst block ([join $connections {, }]);"
+puts $file "  $top block ([join $connections {, }]);"
 puts $file "endmodule"
 close $file
 read_verilog $wrapper

@@ -15,8 +15,8 @@ check-views:
 	status=0; \
 	$(VIEWS_ENV) openroad -no_init -threads 4 -exit tests/views/lef.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/lef.log; \
 	$(call passed,lef) || status=1; \
-	python3 tests/views/files.py --lef $(VIEWS_DIR)/lfnst.lef \
-	  --liberty $(VIEWS_DIR)/lfnst_ss.lib $(VIEWS_DIR)/lfnst_ff.lib --netlist $(VIEWS_DIR)/lfnst.v \
+	python3 tests/views/files.py --top $(LFNST_TOP) --lef $(VIEWS_DIR)/$(LFNST_TOP).lef \
+	  --liberty $(VIEWS_DIR)/$(LFNST_TOP)_ss.lib $(VIEWS_DIR)/$(LFNST_TOP)_ff.lib --netlist $(VIEWS_DIR)/$(LFNST_TOP).v \
 	  --gds $(FLOW_DIR)/final.gds --def $(FLOW_DIR)/final.def --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  2>&1 | tee $(VIEWS_CHECK_DIR)/files.log; \
 	$(call passed,files) || status=1; \
