@@ -110,8 +110,8 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # TESTS
-# `make -j 2 ci` is the test command that CI runs. The bench checks and the
-# flow run side by side.
+# `make -j 3 ci` is the test command that CI runs. The flows of lfnst and
+# lfnst_x8 through placement and the bench checks run side by side.
 .PHONY: ci model-test bench-check
 
 model-test:
@@ -122,7 +122,7 @@ model-test:
 bench-check:
 	signoff run signoff/lfnst.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
-ci: model-test carry-proof xprop bench-check eco1-bench-check ci-flow early check-floorplan x8-bench-check x8-flow-checks
+ci: x8-flow-checks ci-flow early check-floorplan model-test carry-proof xprop bench-check eco1-bench-check x8-bench-check
 
 # The flow checks of one level in one make, so that they share its stages.
 .PHONY: flow-checks
