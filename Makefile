@@ -8,10 +8,12 @@ THREADS = 8
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 # The platform overwrites DONT_USE_CELLS from a design's config.mk, so the
-# list is given on make's command line. DFFHQx4 has no scan twin.
+# list is given on make's command line. DFFHQx4 has no scan twin. ORFS runs
+# without jobs of its own, since under make -j its synthesis rule can run
+# twice at once on the same files.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DESIGN_CONFIG = flow/config.mk
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
   WORK_HOME=$(FLOW_DIR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 RTL := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))

@@ -501,7 +501,7 @@ applies release 1.1's patches from eco/eco1 and then the derivative's own patche
 No wrapper level is added. The register paths stay ``core/...``, so the stage-balance and clone
 checks and their fault scripts find the same registers as in lfnst (DR-23). rtl/, tb/ and release
 1.1's patches are locked and stay as they are. The flow stage scripts and our own checks are
-lfnst's, configured for this level by x8/level.mk through LFNST_TOP, LFNST_OUTLINE and
+lfnst's, configured for this level by x8/settings.mk through LFNST_TOP, LFNST_OUTLINE and
 LFNST_SPARE_PITCH.
 
 Schedule and latency
@@ -583,7 +583,7 @@ core width to sites of 0.054 um. The die is 206.172 x 137.430 um (28,334 um2), a
 than our estimate, and its core of 201.852 x 133.110 um is 53.9% full.
 
 Until RTL freeze the outline is recomputed from each synthesis (LFNST_OUTLINE = 0.54 in
-x8/level.mk). At freeze it is fixed, and the die area joins the limits as a goal.
+x8/settings.mk). At freeze it is fixed, and the die area joins the limits as a goal.
 
 Floorplan and pins
 ------------------
@@ -633,10 +633,13 @@ TIELOx1       1        drives the tie net
 
 ASAP7 has no 2:1 mux, so AO22x1 with the cluster's inverter on one select stands in for it.
 
-The clusters are created after global placement, one in the middle of each rectangle of a grid
-over the core whose pitch is at most 20 um (LFNST_SPARE_PITCH). A point on a macro or its halo
-moves to the nearest free point. The outline above gives 11 x 7 clusters. Gates and their tie nets are marked
-do-not-touch, so that repair leaves them alone. Flops stay free for the tree builder and the
+The clusters are created after global placement, one near the middle of each rectangle of a
+grid over the core whose pitch is at most 20 um (LFNST_SPARE_PITCH). The outline above gives
+11 x 7 clusters. A cluster takes the least crowded of the points within 6 um of the middle, judged
+by the cell area in a 10 um window, because one cluster adds nearly two points of density to such
+a window. Placed on the middle alone, a cluster put one bin of the first placement at 60.0%, and
+the least crowded point brought the peak to 58.9%. A point on a macro or its halo moves to the
+nearest free point. Gates and their tie nets are marked do-not-touch, so that repair leaves them alone. Flops stay free for the tree builder and the
 stitch, and they take the clock of the reset synchronizer's first stage, which comes from clk
 with no clock gate on the way. Each spare flop joins a scan chain like any other flop, so the
 chain rules hold and a flop taken into use is already clocked and tested. Detailed placement
