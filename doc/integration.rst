@@ -305,8 +305,8 @@ The views are views/x8/lfnst_x8.lef, views/x8/lfnst_x8_ss.lib and views/x8/lfnst
 build/x8/flow/final.gds. Every sign-off run of lfnst_x8 checks that the committed files equal a
 fresh build.
 
-The outline follows the first synthesis at eight lanes and is recomputed from each synthesis
-until the RTL of lfnst_x8 is frozen. The chip takes it from the committed LEF.
+The outline is fixed at the RTL freeze of lfnst_x8, from the frozen netlist. The chip takes it
+from the committed LEF.
 
 The pins keep lfnst's order, edges and layer, and the same fractions of the die width as in the
 table of section Ports and pins. On the 206.172 um south edge every pin therefore stands at

@@ -582,8 +582,9 @@ iterates before it rounds. The core height is rounded to whole rows of 0.27 um (
 core width to sites of 0.054 um. The die is 206.172 x 137.430 um (28,334 um2), about 9% less
 than our estimate, and its core of 201.852 x 133.110 um is 53.9% full.
 
-Until RTL freeze the outline is recomputed from each synthesis (LFNST_OUTLINE = 0.54 in
-x8/settings.mk). At freeze it is fixed, and the die area joins the limits as a goal.
+Up to RTL freeze the floorplan script recomputed the outline from each synthesis
+(LFNST_OUTLINE = 0.54). The RTL is now frozen, and x8/settings.mk fixes the core at 201.852 x
+133.110 um, which gives the same floorplan. The die area joins the limits as a goal.
 
 Floorplan and pins
 ------------------
@@ -593,7 +594,11 @@ macros and pins by query and places them as for lfnst.
 
 - The kernel macros stand in the middle of the north edge, A mirrored and B not, with the 18 um
   channel between them.
-- The forward array takes the west half and the inverse array the east half.
+- The units are not fenced. The plan puts the forward array in the west half and the inverse
+  array in the east half, and the placer arranges them as in lfnst. In run x8-1
+  (runs/x8-route.png) the inverse array lies in the north-west beside the coefficient buffers,
+  the forward array in the south-west, the rate table across the north-east and the quantizer
+  across the middle, with cost, distortion and the formatter in the south-east.
 - The south band, 40 um tall, holds the ports, the parser, the descriptor queue and the
   formatter.
 - The coefficient buffers stand on the west edge just above the band, and the result buffers on

@@ -35,3 +35,19 @@ lfnst_eco1,setup_slack_ns,0.047309
 lfnst_eco1,synth_cells,61416
 lfnst_eco1,timed_endpoints,50538
 lfnst_eco1,wire_length_um,393304
+lfnst_x8,bench_candidate_interval_cycles,192
+lfnst_x8,bench_lanes,8
+lfnst_x8,bench_result_latency_cycles,309
+lfnst_x8,cell_area_um2,10961.3
+lfnst_x8,core_area_um2,26868.5
+lfnst_x8,die_area_um2,28334.2
+lfnst_x8,excepted_endpoints,4
+lfnst_x8,exceptions,3
+lfnst_x8,hold_slack_ns,0.0057
+lfnst_x8,max_delays_ns,0.5
+lfnst_x8,period_ns,1
+lfnst_x8,power_mw,63.2865
+lfnst_x8,setup_slack_ns,0.03283
+lfnst_x8,synth_cells,74507
+lfnst_x8,timed_endpoints,54484
+lfnst_x8,wire_length_um,476415

@@ -17,7 +17,7 @@ set target [expr {int(0.40 * [llength $logic])}]
 foreach inst $logic {
   if {$slvt >= $target} break
   set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_L $name]} continue
+  if {![string match *_ASAP7_75t_L $name] || [$inst isDoNotTouch]} continue
   set twin [$db findMaster "[string range $name 0 end-1]SL"]
   if {$twin ne "NULL"} {
     $inst swapMaster $twin
