@@ -241,8 +241,8 @@ The plan for lfnst_x8 was reviewed in the same way before its design work. The e
 datapath held up as read from the RTL: the latency count, the kernel-store slots, the result-buffer
 writes, the dequantized banks with a short candidate after a long one, the loads of the DC-only
 flag, the cell count and the IR drop. The five findings below concern how the block is built,
-checked and signed off. The last column names the check or run that covers each one, without a
-result until that run is recorded.
+checked and signed off. The last column names the check or run that covers each one, with its
+result where that run is recorded.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +262,9 @@ result until that run is recorded.
      - make signoff rebuilds and signs off all three levels. lfnst_x8's stages run in the
        background from the start, beside release 1.0 and its ECO, and the detailed routes take
        turns by a lock (flow/backend.mk).
-     - one make signoff from a clean checkout, with the minutes of each stage in the record of
-       the first full pass of lfnst_x8 (runs/x8-1.rst)
+     - one make signoff from a clean checkout, with the minutes of each stage. Not run yet. Run
+       x8-1 gives lfnst_x8's stage minutes alone (runs/x8-1.rst), and release 1.0's detailed
+       route was seen waiting on the lock for lfnst_x8's
    * - DR-22
      - Judging 60% local density on the routed database fails. The four-lane block already peaks
        at 62.9% routed (route-10), and eight lanes add x_j clones, hold buffers and the spare
@@ -271,7 +272,8 @@ result until that run is recorded.
      - medium
      - 60% is judged on the placed database, as for lfnst, and the routed peak is reported.
      - floorplan check on the placed lfnst_x8 (make x8-check-floorplan), which fails a bin over
-       60%; the routed check (make x8-check-routed-floorplan) reports the routed peak
+       60%: 58.9% in x8-1. The routed check (make x8-check-routed-floorplan) reports the routed
+       peak: 63.7%
    * - DR-23
      - A wrapper lfnst_x8 around lfnst adds a level to every register path. The stage-balance
        check matches core/... at the start of the path and fails with no stage register found,
@@ -280,7 +282,8 @@ result until that run is recorded.
      - The derivative's RTL patch (x8/rtl.patch) renames the top to lfnst_x8 and sets LANES to 8.
        No wrapper level is added.
      - stage-balance and clone checks on the routed lfnst_x8, with their fault entries
-       cost_stage_stretched and register_overloaded in its sign-off configuration
+       cost_stage_stretched and register_overloaded in its sign-off configuration: in x8-1 all 22
+       stages were found and passed, and both faults were caught
    * - DR-24
      - Spare cells read against the rule that every cell serves the function and every flop is
        in a chain. Spare flops with tied inputs and open outputs cannot be in a chain, so the
@@ -291,10 +294,11 @@ result until that run is recorded.
        the chains with D tied.
      - floorplan and chain check, with its fault entry spare_cluster_removed; scan shift
        simulation through every chain of the final netlist (make x8-scan-sim-final); spare cells
-       apart in the size figures of the run record
+       apart in the size figures of the run record. In x8-1 all three passed, with 847 spare
+       cells, 154 of them flops in the chains, and the fault was caught
    * - DR-25
      - The plan set the aim of CI at 45 minutes, against the specification's 20.
      - low
      - lfnst_x8's jobs run beside lfnst's, and CI keeps the aim of 20 minutes.
      - make ci runs x8-bench-check and x8-flow-checks beside lfnst's jobs; CI's minutes in the
-       record of each landing
+       record of each landing: 14 minutes on a clean clone of commit fa117fb

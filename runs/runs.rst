@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below takes a four-lane netlist through our own stages from the floorplan to detailed
+Every run below but x8-1 takes a four-lane netlist through our own stages from the floorplan to detailed
 placement, on 8 threads. Up to place-7, synthesis gave 66,506 cells, of which 8,662 are flops and
 six are macros (ORFS, CORNER = WC), with a die of 197.262 x 131.490 um and a core of 192.942 x
 127.170 um. place-8 takes the RTL of commit e99e6a4, which synthesizes to 70,018 cells, with a die
@@ -53,6 +53,7 @@ eco1-8    keep-outs, marked nets again     route    --         --          --   
 eco1-9    M2 held nets routed too          route    --         --          --         --        --   --
 eco1-10   closing run, lfnst_eco1 OPEN     signoff  +47.3      0           +6.8       0         20   13,173, 51% (f)
 eco1-11   diagonal ends patched            signoff  +47.3      0           +6.8       0         0    13,173, 51% (f)
+x8-1      lfnst_x8 first full pass, PASS   signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
 ========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
@@ -69,6 +70,12 @@ the end of the detailed route.
 the ones its stage logs printed up to then. The logs are lost with the machine.
 
 (f) From the sign-off report, standard cells and macros, with fill cells left out.
+
+x8-1 is the first full pass of lfnst_x8, the eight-lane derivative, in the working checkout on 8
+threads with the stage scripts of commit aa39ac4, from its first synthesis (74,507 cells, of which
+9,603 are flops, and six macros) to sign-off, with a die of 206.172 x 137.430 um and a core of
+201.852 x 133.110 um. Its first sign-off run failed two classes outside the design and its second
+passed (runs/x8-1.rst).
 
 place-1 to place-7 were made on the RTL of commit b443089, and place-7 is the flow of commit
 4983e0a. place-8 is the flow of commit 913d05b, route-1 that of commit 9189480, and place-9 the
