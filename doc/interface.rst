@@ -483,7 +483,8 @@ other than a candidate's last two coefficient beats is four long passes, which i
 
 The bench built for lfnst_x8 uses these figures. Its latency check fails above 320 cycles and
 its held-beat check above 384 cycles, and its workload run fails an interval above 192 cycles and
-reports 8 lanes. Every other check and run is as above.
+reports 8 lanes. In run x8-1 the workload run measured an interval of 192 cycles and a worst
+latency of 309 cycles over its 76 candidates. Every other check and run is as above.
 
 The scan chains of lfnst_x8 also hold its spare flops, which are kept unused for metal-only
 changes, so the chain lengths are its own. The layout's chain file gives them.

@@ -529,7 +529,9 @@ That count leaves two cycles inside the bound. We therefore add no stage at eigh
 latency path (final add, quantize, dequantize, inverse tree, distortion, rate, cost, compare and
 formatter), and close timing by moving carry-save levels across registers, by cloning, by placement
 and by Vt. The bench's workload run measures the interval and the worst latency, and sign-off
-holds them to the goals of the level.
+holds them to the goals of the level. At eight lanes it measures an interval of 192 cycles and a
+worst latency of 309 cycles over its 76 candidates (run x8-1), so 11 cycles are left inside the
+bound, and the first full pass needed no stage moved.
 
 Eight lanes change the loads but not the flow of data.
 
@@ -553,8 +555,10 @@ and we expected about 78,000 after. The first synthesis at eight lanes gives 74,
 standard cells and 6 macros, with 9,603 flops and 13,390 um2 of Liberty area including the
 macros. lfnst's netlist of run route-10 has 61,422 synthesized cells. The planned size of
 lfnst_x8 is therefore 74,507 synthesized cells, about 3,500 fewer than we expected. The flow adds
-hold buffers and clones to these, and the spare cells are counted apart. The cell ceiling of the
-level is 100,000.
+hold buffers and clones to these, and the spare cells are counted apart. In run x8-1 the placed
+block held 74,664 cells of the function, with 847 spare cells and 3,580 taps, and the routed block
+78,028 cells of the function, with the same spare cells and taps. The cell ceiling of the level is
+100,000.
 
 Outline
 -------
