@@ -124,7 +124,8 @@ model-test:
 bench-check:
 	signoff run signoff/lfnst.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
-ci: x8-flow-checks ci-flow early check-floorplan model-test carry-proof xprop bench-check eco1-bench-check x8-bench-check
+ci: x8-flow-checks ci-flow early check-floorplan model-test carry-proof xprop bench-check eco1-bench-check x8-bench-check \
+  short-test eco1-short-test x8-short-test
 
 # The flow checks of one level in one make, so that they share its stages.
 .PHONY: flow-checks
@@ -168,6 +169,7 @@ include tests/routed/routed.mk
 include tests/views/views.mk
 include eco/eco1.mk
 include x8/x8.mk
+include tests/short/short.mk
 
 # SIGN-OFF
 # `make signoff` builds and signs off every level from this checkout. The
@@ -181,7 +183,8 @@ include x8/x8.mk
 # any did. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 FINAL_SCAN_DIR = $(VERIF_DIR)/scan_final
-OWN_CHECKS = xprop check-routed-floorplan check-vt-mix check-stage-balance check-clones check-clone-equiv check-port-clocks check-views
+OWN_CHECKS = xprop short-test check-routed-floorplan check-vt-mix check-stage-balance check-clones check-clone-equiv check-port-clocks \
+  check-views
 ECO_THREADS = 4
 X8_STAGES_LOG = build/x8_stages.log
 minutes_since = $$(( ($$(date +%s) - $(1) + 30) / 60 ))

@@ -234,12 +234,23 @@ pass, long / short candidate      96 / 32         192 / 64
 interval, long candidates         192             384
 interval, short candidates        64              128
 latency bound                     320             608
+latency, short candidate          117             213
 ================================  ==============  ===============
 
 The interval is the mean number of cycles between accepted candidates of a sustained stream of
 candidates of one length, with res_ready high and the core sending every beat as soon as cand_ready allows.
 Latency runs from the edge that transfers a candidate's last coefficient beat to the edge that
 transfers its first result beat, with res_ready high. It holds for every candidate, long or short.
+
+A short candidate's latency follows from the schedule. Its last beat is taken only when its forward
+pass can start within four cycles, and its three passes of 16 * P cycles, the delay Q and the tail
+to the first result beat follow. The tail is 8 cycles at eight lanes and 6 at four, the same as a
+long candidate's. A short candidate alone therefore waits at most 4 + 96 + 9 + 8 = 117 cycles at
+eight lanes and 4 + 192 + 11 + 6 = 213 at four, 116 or 212 when it starts on the third cycle.
+Behind a long candidate the same figure holds, because the start promise holds back the last beat
+until the long candidate's inverse pass has at most one short pass plus the look-ahead left. The
+long candidate's passes then delay the acceptance of the short one, not its result. These figures
+serve verification. The requirement is the latency bound.
 
 Where requests meet
 ===================
@@ -460,6 +471,36 @@ reset and reset,ready=random,seed=5            resets in every parser state, in 
 stray and stray,gaps=30,seed=6                 beats out of sequence in every parser state
 extremes and extremes,ready=random,gaps=20     arithmetic limits of every step
 =============================================  ==================================================
+
+Short candidates
+----------------
+
+The bench holds short candidates to the latency bound only. A directed test of its own
+(tests/short) holds them to the figures of section Timing at the ports, on the RTL of each
+level: release 1.0 and release 1.1 at four lanes and lfnst_x8 at eight. Its cases come from the
+level's own model, with kernels, rate table and offsets that the case generator draws, and every
+result beat is compared with the model's.
+
+======================  ======================================================================
+run                     traffic and checks
+======================  ======================================================================
+short_stream            32 short candidates back to back with res_ready high. The interval
+                        over the last 29 must be at most 512 / LANES cycles, and every
+                        latency at most the short figure.
+short_mixed             short candidates alone, after ten patterns of long and short
+                        candidates with a drain after each, and in 24 candidates back to
+                        back. With res_ready high every short latency must be at most the
+                        short figure, and candidates alone and behind a long one must both
+                        occur.
+short_mixed, random     the same stream with res_ready high in about 60% of cycles. Results only.
+short_mixed, stall      res_ready closed for 1,200 to 2,223 cycles and open for 300 to 555,
+                        so that all eight result slots fill. Results, and the latency of the
+                        candidates with res_ready high from the bound before their last beat.
+======================  ======================================================================
+
+A test run fails on a result beat that differs from the model's, on a latency or interval above
+its figure, on a result that never comes, or in the stalled run when the slots never fill. It
+prints SHORT PASS or SHORT FAIL for each run and SHORT TEST PASS or SHORT TEST FAIL at the end.
 
 Release 1.1's bench reads its cases with +cases from the patched copy. Its run dconly has 29
 candidates sent back to back, chosen so that the rule decides: a DC-only or all-zero kernel that

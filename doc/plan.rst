@@ -523,6 +523,8 @@ first result beat, planned                   edge 318 at the latest
 latency bound, 3 * 96 + 32                   320 cycles
 interval, long candidates, 1,536 / 8         192 cycles, 5.2 M/s at 1.0 GHz
 interval, short candidates, 512 / 8          64 cycles
+short latency, 4 + 48 * P + Q + 8            117 cycles, alone or behind a long
+                                             candidate
 ===========================================  ===================================
 
 That count leaves two cycles inside the bound. We therefore add no stage at eight lanes to the

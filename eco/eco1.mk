@@ -141,7 +141,7 @@ eco1-lower-check:
 # The checks of release 1.0, on the ECO's database, netlist and views.
 ECO1_CHECKS_DIR = $(ECO1_DIR)/checks
 ECO1_ROUTED = ROUTED_DIR=$(ECO1_FLOW) CHECKS_DIR=$(ECO1_CHECKS_DIR) EQUIV_REPORT=build/signoff/lfnst_eco1/report.json
-ECO1_OWN_CHECKS = eco1-xprop eco1-check-routed-floorplan $(foreach check,$(ROUTED_CHECKS),eco1-$(call routed_target,$(check))) \
+ECO1_OWN_CHECKS = eco1-xprop eco1-short-test eco1-check-routed-floorplan $(foreach check,$(ROUTED_CHECKS),eco1-$(call routed_target,$(check))) \
   eco1-check-views eco1-scan-sim-final eco1-lower-check
 
 .PHONY: eco1-check-routed-floorplan eco1-check-views eco1-scan-sim-final

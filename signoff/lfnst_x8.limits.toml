@@ -76,4 +76,7 @@ figure = "bench_result_latency_cycles"
 max = 320                       # three passes of 96 cycles plus 32
 
 # OUTLINE
-# Added at the derivative's RTL freeze: a 3:2 die at 54% starting utilization.
+# Fixed at RTL freeze: 206.172 x 137.430 um, a 3:2 die at 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 28335

@@ -206,6 +206,15 @@ name = "start_bubble"
 patch = "x8/faults/start_bubble.patch"
 fails = "bench"
 
+# The short-candidate test must fail a short candidate whose last beat is
+# taken behind a long one while the long one's inverse pass still has too far
+# to run, so that its passes start 65 cycles late.
+[[fault]]
+name = "short_promise_late"
+patch = "x8/faults/short_promise_late.patch"
+command = "make x8-short-test"
+says = "SHORT TEST FAIL"
+
 # The four-state run must see res_valid of lfnst_x8 unknown when the
 # formatter's holding register loses its reset.
 [[fault]]

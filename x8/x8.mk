@@ -30,7 +30,7 @@ x8-%: x8-src
 
 # OWN CHECKS OF LFNST_X8
 # The routed block's checks of release 1.0, run on build/x8 (x8/level.mk).
-X8_OWN_CHECKS = x8-xprop x8-check-routed-floorplan $(foreach check,$(ROUTED_CHECKS),x8-$(call routed_target,$(check))) \
+X8_OWN_CHECKS = x8-xprop x8-short-test x8-check-routed-floorplan $(foreach check,$(ROUTED_CHECKS),x8-$(call routed_target,$(check))) \
   x8-check-views x8-scan-sim-final
 
 # SIGN-OFF OF LFNST_X8 ALONE
