@@ -262,9 +262,9 @@ result where that run is recorded.
      - make signoff rebuilds and signs off all three levels. lfnst_x8's stages run in the
        background from the start, beside release 1.0 and its ECO, and the detailed routes take
        turns by a lock (flow/backend.mk).
-     - one make signoff from a clean checkout, with the minutes of each stage. Not run yet. Run
-       x8-1 gives lfnst_x8's stage minutes alone (runs/x8-1.rst), and release 1.0's detailed
-       route was seen waiting on the lock for lfnst_x8's
+     - one make signoff from a clean checkout, with the minutes of each stage: the release run
+       of release 2.0 signed off all three levels in 240 minutes, with the detailed routes taking
+       turns (runs/release-2.0.rst)
    * - DR-22
      - Judging 60% local density on the routed database fails. The four-lane block already peaks
        at 62.9% routed (route-10), and eight lanes add x_j clones, hold buffers and the spare
@@ -272,7 +272,7 @@ result where that run is recorded.
      - medium
      - 60% is judged on the placed database, as for lfnst, and the routed peak is reported.
      - floorplan check on the placed lfnst_x8 (make x8-check-floorplan), which fails a bin over
-       60%: 58.9% in x8-1. The routed check (make x8-check-routed-floorplan) reports the routed
+       60%: 58.9% in x8-1 and in the release run of release 2.0. The routed check (make x8-check-routed-floorplan) reports the routed
        peak: 63.7%
    * - DR-23
      - A wrapper lfnst_x8 around lfnst adds a level to every register path. The stage-balance
@@ -301,4 +301,5 @@ result where that run is recorded.
      - low
      - lfnst_x8's jobs run beside lfnst's, and CI keeps the aim of 20 minutes.
      - make ci runs x8-bench-check and x8-flow-checks beside lfnst's jobs; CI's minutes in the
-       record of each landing: 14 minutes on a clean clone of commit fa117fb
+       record of each landing: 15 minutes on a clean clone of commit 6948697, with the
+       short-candidate test of every level

@@ -308,14 +308,211 @@ fresh build.
 The outline is fixed at the RTL freeze of lfnst_x8, from the frozen netlist. The chip takes it
 from the committed LEF.
 
+The timing arcs, port margins, clock insertion delays, supply straps, IR drop and power in the
+sections above are lfnst's figures and do not carry over. lfnst_x8's figures are given below.
+They come from the release run of release 2.0, whose views equal those that run x8-1, the first
+full pass of lfnst_x8, wrote into views/x8, and the LEF figures are read from that committed LEF.
+
+Die and pins
+------------
+
+The LEF macro is 206.172 x 137.430 um (28,334 um2), with the core 2.16 um inside each edge. Each
+of the 239 signal pins is a 0.024 x 0.192 um rectangle on M5 that touches the die edge, as on
+lfnst. The obstructions cover M1 to M7 from x = 2.160 to 204.012 um over the full die height, so
+the chip routes over the block on M8 and M9 only.
+
 The pins keep lfnst's order, edges and layer, and the same fractions of the die width as in the
-table of section Ports and pins. On the 206.172 um south edge every pin therefore stands at
-another x than on lfnst. The transform block that abuts lfnst_x8 must line up with the pins of
-lfnst_x8's LEF, not with those of lfnst.
+table of section Ports and pins. Each group is spread evenly over its span and snapped to the M5
+tracks, which are 0.048 um apart, so neighbouring pins are a whole number of tracks apart and
+the spacing inside a group can differ by one track. The x figures are the west edges of the pin
+rectangles in the LEF.
 
-lfnst_x8 carries clusters of spare cells on a grid of at most 20 um, for metal-only changes.
-They change nothing at the pins, but the spare flops are in the scan chains, so the chain lengths
-are those of lfnst_x8's chain file.
+=====  ==================================  =====  ============  ====================  ==============
+order  pins, west to east                  edge   span          x in the LEF (um)     spacing (um)
+=====  ==================================  =====  ============  ====================  ==============
+1      cand_ready                          south  0.04 to 0.46  8.256                 1.152 or 1.200
+2      cand_valid                          south                9.408                 (mean 1.186)
+3      cand_data[71] to cand_data[0]       south                10.608 to 94.848
+4      res_data[143] to res_data[0]        south  0.52 to 0.96  107.184 to 196.656    0.624 or 0.672
+5      res_valid                           south                197.280               (mean 0.626)
+6      res_ready                           south                197.904
+7      scan_in[0], scan_out[0] to          north  0.03 to 0.30  6.192 to 61.824       7.920 or 7.968
+       scan_in[3], scan_out[3]
+8      rst_n, clk                          north  0.47 to 0.50  96.912, 103.056       6.144
+9      scan_en, scan_in[4], scan_out[4]    north  0.70 to 0.97  144.288 to 199.968    6.960
+       to scan_in[7], scan_out[7]
+=====  ==================================  =====  ============  ====================  ==============
 
-The timing arcs, port margins, clock insertion delays, supply straps, IR drop and power in these
-notes are lfnst's figures and do not carry over. lfnst_x8's figures come from its sign-off run.
+Every pin therefore lies east of its place on lfnst, by 0.192 to 2.064 um in the candidate
+stream, by 2.304 to 4.272 um in the result stream and by 0.144 to 4.320 um on the north edge.
+The transform block that abuts lfnst_x8 must line up with the pins of lfnst_x8's LEF, not with
+those of lfnst.
+
+Supply and power
+----------------
+
+The supply pins are M7 straps that run north to south over the core height. The wider core holds
+one VDD strap more than lfnst. The straps keep lfnst's x positions counted from the west die
+edge, and the added VDD strap is the easternmost one.
+
+====  ======  ========  =======  ========================  ================
+net   straps  width     pitch    x of west edges (um)      y (um)
+====  ======  ========  =======  ========================  ================
+VDD   19      0.544 um  10.8 um  5.260 to 199.660          2.151 to 135.279
+VSS   19      0.544 um  10.8 um  4.588 to 198.988          2.151 to 135.279
+====  ======  ========  =======  ========================  ================
+
+Each VSS strap stands 0.128 um west of a VDD strap. The chip's grid drops onto them from M8.
+
+Sign-off's IR check in the release run of release 2.0 used the macro power of the
+specification, 3 mW for each kernel store macro and 2 mW for each other macro, as for lfnst. The
+grid uses about half of the 2% per rail:
+
+====  ==============  ===============  ========================  ===================================
+rail  drop            share of the 2%  left for the chip's grid  worst place
+====  ==============  ===============  ========================  ===================================
+VDD   0.99% (6.9 mV)  49%              1.01%                     coefficient buffer copy B, west edge
+VSS   0.98% (6.8 mV)  49%              1.02%                     coefficient buffer copy B, west edge
+====  ==============  ===============  ========================  ===================================
+
+The sustained workload of the bench (run workload, the configuration load and 76 candidates,
+13.7 us of it simulated for power) takes 63.3 mW at TT in the same run:
+
+==============================  =========
+part                            power
+==============================  =========
+six macros                      36.4 mW
+clock tree                      8.4 mW
+other registers                 9.2 mW
+combinational logic             9.4 mW
+leakage, included above         1.0 mW
+total                           63.3 mW
+==============================  =========
+
+The macro figure rests on the typical-only SRAM views and is an estimate, and with it the total.
+The figures equal run x8-1's, whose layout the release run repeats.
+
+Port budgets and clock
+----------------------
+
+The port budgets are the specification's. The locked limits of lfnst_x8 hold the same clocks,
+uncertainties, port budgets, input driver and output load as those of lfnst, and differ only in
+the goals of lane count, interval, latency and die area. The table of section Port budgets
+therefore holds for lfnst_x8 as it stands, and rst_n again has no budget.
+
+In the release run every port path met these budgets at SS and FF. The tightest output paths
+were cand_ready with 157.6 ps of setup margin at SS and res_data[32] with 31.1 ps of hold margin
+at FF (lfnst: 124.9 ps and 30.6 ps).
+
+As for lfnst (section Clock), the chip's tree must reach the clk pin of lfnst_x8 earlier than the
+transform block's registers by the insertion delay inside lfnst_x8. Sign-off of the release run,
+which times the clock without the 5% derates, gives:
+
+=========  =====================  ====================  ===================
+corner     mean of all registers  latest port register  port skew to mean
+=========  =====================  ====================  ===================
+SS, late   286.3 ps               313.6 ps              at most 27.3 ps
+FF, early  174.0 ps               192.0 ps              at most 18.0 ps
+=========  =====================  ====================  ===================
+
+Our port-clock check, with the derates, gives at most 326.5 ps of insertion at a port register
+at SS late and 173.3 ps at FF early (limit 400 ps). The Liberty views give the tree as
+max_clock_tree_path and min_clock_tree_path on clk (300.7 ps rise late at SS, 143.8 ps rise early
+at FF). Sign-off also gives 48.1 ps of skew over all registers and 32.1 ps of clock slew (limit
+60 ps).
+
+Reset and scan
+--------------
+
+Reset is that of lfnst, and section Reset applies unchanged. The spare flops have no reset pin.
+Their outputs drive only the scan path to the next flop of their chain or to a scan_out pin, so
+a reset has nothing to clear in them.
+
+Scan keeps lfnst's ports, eight chains, shift clock and scan_en rules (section Scan). The chains
+also hold the spare flops, so their lengths and order are those of lfnst_x8. In run x8-1 the
+chains hold 10,647 flops, 154 of them spare flops. The stitch splits the flops by x into eight
+strips of equal count, chain 0 westmost, so chains 0 to 6 hold 1,331 flops and chain 7 holds
+1,330. The clock tree stage reorders the flops inside each chain, and its chain file
+(build/x8/flow/scan_chains_cts.txt, one line per chain from scan_in to scan_out) describes the
+routed netlist. The shift simulation of run x8-1 passed through all eight chains of the final
+netlist with no mismatch. Test patterns must be generated from the netlist and chain file of
+lfnst_x8, not from those of lfnst.
+
+Spare cells
+-----------
+
+lfnst_x8 carries spare cells for metal-only changes. The place stage adds them after global
+placement and electrical repair (flow/spare.tcl), and detailed placement legalizes them with the
+other cells. In run x8-1 the block holds 847 spare cells in 77 clusters of 11, 154 of them flops.
+Every size figure counts them apart from the function's cells.
+
+Each cluster holds the cells below, all from the LVT library (suffix _ASAP7_75t_L). A cell is
+named spare_c<column>_r<row>_<role>, and the cluster's tie net spare_c<column>_r<row>_low. The
+pin layers are those of the kit's cell LEF.
+
+============  =======  ==================================  ========================================
+role          cell     signal pins                         connection
+============  =======  ==================================  ========================================
+tie           TIELOx1  L on M1                             drives the tie net
+nand          NAND2x1  A, B, Y on M1                       inputs on the tie net, output open
+nor           NOR2x1   A, B, Y on M1                       inputs on the tie net, output open
+inv           INVx2    A, Y on M1                          input on the tie net, output open
+buf           BUFx2    A, Y on M1                          input on the tie net, output open
+aoi           AOI22x1  A1, A2, B1, B2, Y on M1             inputs on the tie net, output open
+oai           OAI22x1  A1, A2, B1, B2, Y on M1             inputs on the tie net, output open
+xor           XOR2x1   A, B on M1 and M2, Y on M1          inputs on the tie net, output open
+mux           AO22x1   A1, A2, B1, B2, Y on M1             inputs on the tie net, output open
+flop0, flop1  SDFHx1   D, SE, SI on M1 and M2, CLK and     D on the tie net, CLK on the ungated
+                       QN on M1                            clock, SE on scan_en, SI and QN in a
+                                                           scan chain
+============  =======  ==================================  ========================================
+
+ASAP7 has no 2:1 mux, so AO22x1 with the cluster's inverter on one select stands in for it. The
+block routes its signals on M2 to M7, so a wire reaches an M1 pin through a V1 via from M2, and
+the pins that have M2 shapes can also be met on M2.
+
+x8/settings.mk sets the grid pitch to 20 um (LFNST_SPARE_PITCH). The script cuts the
+201.852 x 133.110 um core into 11 columns and 7 rows, so each rectangle is 18.35 um wide and
+19.02 um tall, with column 0 in the west and row 0 in the south. A cluster is placed near the
+middle of each rectangle:
+
+- It takes the least crowded of 25 points around the middle, 0, 3 or 6 um off in x and in y,
+  judged by the placed cell area in a 10 um window, because one cluster adds nearly two points
+  to the density of such a window.
+- A point on a macro or within its 3 um halo, or too close to the edge of the core, moves to the
+  nearest free point.
+- The point is snapped to the sites and rows, and the cells are set in two rows from it, six in
+  the first and five in the row above.
+
+The floorplan check fails when a cluster is missing or incomplete, a spare pin is on the wrong
+net, a gate is not do-not-touch, a spare flop is clocked through a clock gate, or a point of the
+rows lies more than the pitch from the nearest cluster. In run x8-1 the farthest point lay
+19.7 um from a cluster.
+
+Every gate input is on the cluster's tie net, at logic 0, and every gate output has no net. The
+gates, the tie cell and the tie net are marked do-not-touch, so that repair leaves them and the
+stitch's clean-up of unloaded ties and buffers skips them. The flops are not marked, so that the
+tree builder can drive their clocks and the stitch can chain them. Each spare flop takes the
+clock of the reset synchronizer's first stage, which comes from clk with no clock gate on the
+way, and joins a scan chain like any other flop, with SI from the previous flop's QN and its QN
+to the next scan input. A spare flop is therefore clocked in every cycle of clk and tested by the
+shift test, and needs no new clock or scan connection when it is taken into use.
+
+No metal-only change has been made to lfnst_x8, and the flow has no script for one. Such a change
+keeps the base layers, so every cell keeps its master and its place. It changes only V1 to V6 and
+M2 to M7, the layers of the block's signal routing, and leaves the cells' M1 and the supply grid
+as they are. To take a spare cell into use, a change must:
+
+- clear do-not-touch on each gate that it uses and on that cluster's tie net, because OpenROAD
+  refuses changes to a do-not-touch instance (in run x8-1 a fault script stopped with ODB-0368
+  when it tried to change the master of a spare gate),
+- take the inputs that it needs off the tie net, removing the tie net's wire to each of them
+  (inputs that the new logic does not need can stay on the tie net at logic 0),
+- connect the new nets to those inputs and to the output and route them on M2 to M7,
+- for a spare flop, take only D off the tie net and leave CLK, SE, SI and the chain net on QN as
+  they are (new loads can join the QN net).
+
+The change leaves the pins, the supply straps and the die as they are, and its wires lie on
+layers that the LEF already obstructs over the core, so the committed LEF stays valid. The chains
+keep their flops and order, so the chain file stays valid too. The netlist, SPEF, Liberty views
+and GDS change, so they are written again from the changed database and signed off again.

@@ -54,6 +54,7 @@ eco1-9    M2 held nets routed too          route    --         --          --   
 eco1-10   closing run, lfnst_eco1 OPEN     signoff  +47.3      0           +6.8       0         20   13,173, 51% (f)
 eco1-11   diagonal ends patched            signoff  +47.3      0           +6.8       0         0    13,173, 51% (f)
 x8-1      lfnst_x8 first full pass, PASS   signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
+rel-2.0   release 2.0, three levels, PASS  signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
 ========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
@@ -76,6 +77,10 @@ threads with the stage scripts of commit aa39ac4, from its first synthesis (74,5
 9,603 are flops, and six macros) to sign-off, with a die of 206.172 x 137.430 um and a core of
 201.852 x 133.110 um. Its first sign-off run failed two classes outside the design and its second
 passed (runs/x8-1.rst).
+
+rel-2.0 is the release run of release 2.0: one ``make signoff`` from a clean checkout of commit
+6948697 with the release bars, which rebuilt and signed off lfnst, lfnst_eco1 and lfnst_x8 in 240
+minutes (runs/release-2.0.rst). Its row gives lfnst_x8, whose views and reports equal x8-1's.
 
 place-1 to place-7 were made on the RTL of commit b443089, and place-7 is the flow of commit
 4983e0a. place-8 is the flow of commit 913d05b, route-1 that of commit 9189480, and place-9 the
