@@ -125,7 +125,7 @@ bench-check:
 	signoff run signoff/lfnst.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
 ci: x8-flow-checks ci-flow early check-floorplan model-test carry-proof xprop bench-check eco1-bench-check x8-bench-check \
-  short-test eco1-short-test x8-short-test
+  eco2-bench-check short-test eco1-short-test x8-short-test eco2-short-test
 
 # The flow checks of one level in one make, so that they share its stages.
 .PHONY: flow-checks
@@ -170,23 +170,30 @@ include tests/views/views.mk
 include eco/eco1.mk
 include x8/x8.mk
 include tests/short/short.mk
+include eco/eco2.mk
+include eco/eco2/layout.mk
 
 # SIGN-OFF
 # `make signoff` builds and signs off every level from this checkout. The
-# eight-lane derivative lfnst_x8 builds in the background from the start.
+# eight-lane derivative lfnst_x8 builds in the background from the start,
+# then its metal-only ECO to release 2.1 (lfnst_x8_eco2) beside lfnst_x8's
+# sign-off, then release 2.1's sign-off and the own checks of both.
 # Release 1.0 builds to GDS and its hand-off views and is signed off while
 # the ECO of release 1.1 runs beside it on release 1.0's final database.
-# Release 1.1 is signed off next, then lfnst_x8 once its stages are done,
-# and then the project's own checks run on all three. The detailed routes of
-# the two builds take turns (flow/backend.mk). It runs outside CI. Each
-# check runs even when one before it has failed, and the target fails if
-# any did. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
+# Release 1.1 is signed off next, and then the project's own checks run on
+# releases 1.0 and 1.1. The detailed routes and ECO routes take turns
+# (flow/backend.mk), and so do the sign-off runs, since each one with
+# --record writes runs/signoff.csv. It runs outside CI. Each check runs even
+# when one before it has failed, and the target fails if any did.
+# SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 FINAL_SCAN_DIR = $(VERIF_DIR)/scan_final
 OWN_CHECKS = xprop short-test check-routed-floorplan check-vt-mix check-stage-balance check-clones check-clone-equiv check-port-clocks \
   check-views
 ECO_THREADS = 4
 X8_STAGES_LOG = build/x8_stages.log
+SIGNOFF_LOCK = build/signoff.lock
+SIGNOFF_RUN = flock $(SIGNOFF_LOCK) signoff run
 minutes_since = $$(( ($$(date +%s) - $(1) + 30) / 60 ))
 
 .PHONY: signoff scan-sim-final
@@ -199,30 +206,45 @@ signoff:
 	mkdir -p build
 	status=0; \
 	begin=$$(date +%s); \
-	{ $(MAKE) --no-print-directory x8-gds x8-views > $(X8_STAGES_LOG) 2>&1; code=$$?; \
-	  echo "SIGNOFF lfnst_x8 stages: $(call minutes_since,$$begin) min, exit $$code" >> $(X8_STAGES_LOG); exit $$code; } & x8=$$!; \
+	{ status=0; \
+	  $(MAKE) --no-print-directory eco2-src eco2-synth x8-gds x8-views > $(X8_STAGES_LOG) 2>&1 || status=1; \
+	  echo "SIGNOFF lfnst_x8 stages: $(call minutes_since,$$begin) min, exit $$status" >> $(X8_STAGES_LOG); \
+	  start=$$(date +%s); \
+	  { $(MAKE) --no-print-directory eco2-gds eco2-views > build/eco2_stages.log 2>&1; code=$$?; \
+	    echo "SIGNOFF release 2.1 stages: $(call minutes_since,$$start) min, exit $$code" >> build/eco2_stages.log; exit $$code; } & eco2=$$!; \
+	  $(SIGNOFF_RUN) signoff/lfnst_x8.toml -j $(THREADS) $(SIGNOFF_ARGS) >> $(X8_STAGES_LOG) 2>&1 || status=1; \
+	  echo "SIGNOFF lfnst_x8 beside the release 2.1 stages: $(call minutes_since,$$start) min" >> $(X8_STAGES_LOG); \
+	  wait $$eco2 || status=1; \
+	  cat build/eco2_stages.log >> $(X8_STAGES_LOG); \
+	  echo "SIGNOFF release 2.1 stages and lfnst_x8 done: $(call minutes_since,$$start) min" >> $(X8_STAGES_LOG); \
+	  start=$$(date +%s); \
+	  $(SIGNOFF_RUN) signoff/lfnst_x8_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) >> $(X8_STAGES_LOG) 2>&1 || status=1; \
+	  echo "SIGNOFF lfnst_x8_eco2: $(call minutes_since,$$start) min" >> $(X8_STAGES_LOG); \
+	  start=$$(date +%s); \
+	  for check in $(X8_OWN_CHECKS) $(ECO2_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check >> $(X8_STAGES_LOG) 2>&1 || { echo "OWN CHECK FAILED: $$check" >> $(X8_STAGES_LOG); status=1; }; \
+	  done; \
+	  echo "SIGNOFF own checks of lfnst_x8 and lfnst_x8_eco2: $(call minutes_since,$$start) min" >> $(X8_STAGES_LOG); \
+	  exit $$status; } & x8=$$!; \
 	$(MAKE) --no-print-directory gds views || status=1; \
 	echo "SIGNOFF release 1.0 stages: $(call minutes_since,$$begin) min"; \
 	start=$$(date +%s); \
-	signoff run signoff/lfnst.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_lfnst.log 2>&1 & lfnst=$$!; \
+	$(SIGNOFF_RUN) signoff/lfnst.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_lfnst.log 2>&1 & lfnst=$$!; \
 	$(MAKE) --no-print-directory eco1 THREADS=$(ECO_THREADS) || status=1; \
 	wait $$lfnst || status=1; \
 	cat build/signoff_lfnst.log; \
 	echo "SIGNOFF lfnst and the ECO stages: $(call minutes_since,$$start) min"; \
 	start=$$(date +%s); \
-	signoff run signoff/lfnst_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/lfnst_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	echo "SIGNOFF lfnst_eco1: $(call minutes_since,$$start) min"; \
 	start=$$(date +%s); \
-	wait $$x8 || status=1; \
-	tail -n 40 $(X8_STAGES_LOG); \
-	echo "SIGNOFF waited for the lfnst_x8 stages: $(call minutes_since,$$start) min"; \
-	start=$$(date +%s); \
-	signoff run signoff/lfnst_x8.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	echo "SIGNOFF lfnst_x8: $(call minutes_since,$$start) min"; \
-	start=$$(date +%s); \
-	for check in $(OWN_CHECKS) scan-sim-final $(ECO1_OWN_CHECKS) $(X8_OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) scan-sim-final $(ECO1_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
-	echo "SIGNOFF own checks: $(call minutes_since,$$start) min"; \
+	echo "SIGNOFF own checks of lfnst and lfnst_eco1: $(call minutes_since,$$start) min"; \
+	start=$$(date +%s); \
+	wait $$x8 || status=1; \
+	cat $(X8_STAGES_LOG); \
+	echo "SIGNOFF waited for lfnst_x8 and lfnst_x8_eco2: $(call minutes_since,$$start) min"; \
 	echo "SIGNOFF all levels: $(call minutes_since,$$begin) min"; \
 	exit $$status

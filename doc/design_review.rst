@@ -303,3 +303,60 @@ result where that run is recorded.
      - make ci runs x8-bench-check and x8-flow-checks beside lfnst's jobs; CI's minutes in the
        record of each landing: 15 minutes on a clean clone of commit 6948697, with the
        short-candidate test of every level
+
+Release 2.1
+===========
+
+The plan for the kernel enables and their metal-only ECO on lfnst_x8 was reviewed in the same way
+before the RTL patch, with the released project read only. Two faults were found, DR-26 and DR-27
+below, and the plan was fixed as stated.
+
+The reading also confirmed the order of a control packet. The drain ends when the arrays stop
+reading the stores, and at eight lanes the decision of a candidate's last pass follows it by 5
+cycles. An enable read at the decision would therefore decide the last candidate ahead of the
+packet with the new value. Taken into the flag at context_load, it is read at least 26 cycles
+before the drain ends. The bench covers this with control packets right behind a candidate's last
+beat, and the fault entry enable_at_decision of release 2.1's sign-off configuration, which reads
+the enable at the decision, must fail the bench. The reading found the change to need 4 to 6 of
+the 77 spare clusters (eco2-1 used 5), the longest new path with one repeater to be about 500 ps,
+and no new hold path short enough to fail.
+
+The four-level ``make signoff`` of release 2.1 has not run yet, so the last column names the
+tests and fault entries without a result of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-26
+     - A reset undid the control register, and the core was not told to write it again, since
+       the reset outcomes kept kernels, rate table and offsets and named no other state. A core
+       coding a sequence with sps_lfnst_enabled_flag 0 writes 00, resets the engine alone between
+       candidates, sends again only the dropped candidates and gets index 1 or 2 back, which that
+       sequence cannot carry.
+     - high
+     - Reset still sets both enables to 1. The interface document's reset table for release 2.1
+       gives the control register (set to 11, writes lost), and the integration notes tell a core
+       that uses target 3 to send it again after every reset, ahead of its first candidate.
+     - run enables of the bench: 00 and 01 written, a reset in mid-traffic with candidates in
+       flight, and the candidates after it sent with and without the rewrite, which is offered in
+       the first cycle after the reset. Fault entry enable_reset_lost (the enables keep their
+       value through a reset) must fail the bench
+   * - DR-27
+     - One eligibility flag serves both passes, and final_second (out_second_q) loads on the
+       same edge as the flag (context_load), so it still shows the previous pass. Selected by
+       final_second, with enables 01, a long candidate after a kernel-2 pass gave kernel 1 the
+       enable of kernel 2, and the engine refused kernel 1 and offered kernel 2. out_second_q
+       has no reset, so the select could also be inverted after a reset.
+     - medium
+     - The enable is selected by the sequencer's inv_second_q, the kernel of the pass whose flag
+       loads, set at inv_go 8 cycles before the load. Its route to the cost unit is one of the
+       changed nets counted in nets_rerouted.
+     - run enables of the bench: a control packet with 10 in the first cycle after a reset, then
+       01, each with long and short candidates and either kernel the cheaper. Fault entry
+       enable_by_final_second (the select by final_second) must fail the bench

@@ -529,3 +529,149 @@ latency of 309 cycles over its 76 candidates. Every other check and run is as ab
 
 The scan chains of lfnst_x8 also hold its spare flops, which are kept unused for metal-only
 changes, so the chain lengths are its own. The layout's chain file gives them.
+
+Kernel enables (release 2.1)
+============================
+
+Release 2.1 is lfnst_x8 with two kernel enables, so that the core can turn either kernel off
+without changing the schedule. Configuration target 3, which releases 1.x and 2.0 take and drop,
+becomes the control register that holds them. The block keeps the name ``lfnst_x8``, and its
+ports, beats, schedule, interval and latency are those of release 2.0 as given in section
+lfnst_x8. With both enables at 1, as after reset, it returns release 2.0's results, so a core that
+never sends target 3 sees no change.
+
+Control register
+----------------
+
+A control packet is a configuration packet with target 3. Every data beat writes both enables
+from its payload bits 1:0, so the last data beat of a packet stands. The start address is
+ignored, and a packet with a count of 0 writes nothing.
+
+=====  ================  =====  ==============================================
+bits   field             reset  meaning
+=====  ================  =====  ==============================================
+0      kernel 1 enable   1      kernel 1 takes part in the decision when 1
+1      kernel 2 enable   1      kernel 2 takes part in the decision when 1
+63:2   none                     ignored
+=====  ================  =====  ==============================================
+
+The packet is parsed as in section Parser. A control packet cut short by a candidate header keeps
+the beats already taken, and a data beat after its count is dropped in IDLE. Packets of the other
+targets never change the enables, whatever their payload bits 1:0 hold.
+
+Decision with the enables
+-------------------------
+
+A disabled kernel is refused exactly as a kernel that the DC-only rule refuses. The result is the
+cheapest of off and the kernels that are both eligible and enabled, and ties go to the lower
+index. When no kernel is both eligible and enabled, the result is index 0 with C_off, and payload
+bits 127:0 of its eight beats are 0 as for any index 0.
+
+============  =====================================================
+bits 1:0      choice for every candidate
+============  =====================================================
+11            off, kernel 1 or kernel 2, as in release 2.0
+01            off or kernel 1
+10            off or kernel 2
+00            off, so index 0 with C_off
+============  =====================================================
+
+Both kernels are still computed for every candidate. The enables therefore change the index, the
+cost and the payload of the result beats, and never their number, the interval or the latency.
+
+H.266 codes lfnst_idx only when the sequence parameter set has sps_lfnst_enabled_flag equal to 1
+(ITU-T H.266, Versatile video coding, sequence parameter set RBSP semantics and coding unit
+syntax). A core that codes a sequence with the flag at 0 writes 00, so that no result needs an
+index that the bitstream cannot carry. A fast encoder preset that tries only one kernel of each
+set writes 01 or 10, and the engine still chooses between off and that kernel.
+
+Order against candidates
+------------------------
+
+A control packet is ordered like every configuration packet. Its header waits in CFG_WAIT until
+every candidate handed over before it has finished its inverse passes. Those candidates are
+decided with the old enables, even when their last decision comes after the write, and every
+candidate whose H0 follows the packet is decided with the new ones. The core needs no drain of
+its own around a change of the enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - resource
+     - requests
+     - outcome
+     - covered by
+   * - control register
+     - a control packet and candidates handed over before it
+     - The packet waits in CFG_WAIT as above. Its write lands after the last of those candidates
+       has taken its enables and before the next H0 is parsed.
+     - result check in run enables, control packets right behind a candidate's last beat, whose
+       write lands between that candidate's two decisions
+   * - eligibility of each kernel
+     - passes of kernel 1 and kernel 2 of successive candidates
+     - Each pass takes the enable of its own kernel, whichever pass ran before it, also for the
+       first candidate after a reset.
+     - result check in run enables, 10 written in the first cycle after a reset and then 01,
+       each with either kernel the cheaper
+   * - control register
+     - a control write and reset
+     - Never at once. No beat is taken while the engine is in reset.
+     - reset check in the reset runs and in run enables
+
+Reset
+-----
+
+Unlike the stores, which keep their contents through a reset, the control register is reset to
+11. A reset therefore undoes whatever was written to target 3, and the engine gives release 2.0's
+results until target 3 is written again. A core that uses target 3 must send it again after every
+reset, ahead of its first candidate. The control packet may be the first beat transferred after
+the reset ends.
+
+The table of section Reset holds for release 2.1, with these rows in addition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - state when reset lands
+     - outcome
+     - covered by
+   * - control register
+     - Set to 11. What was written before the reset is lost.
+     - result check in run enables, resets in mid-traffic with 00 and with 01 written, and the
+       candidates after each reset sent with and without the rewrite
+   * - control packet in CFG_WAIT
+     - Dropped before its write, so the enables are 11 after the reset.
+     - result check in run enables, reset while a 01 packet waits for the drain with 00
+       written
+   * - first beat after the reset
+     - A control packet is taken like any other configuration packet, and the next candidates use
+       its enables.
+     - result check in run enables, the rewrite and a 10 packet offered in the first cycle that
+       cand_ready allows
+
+Verification of the enables
+---------------------------
+
+Release 2.1's bench reads the cases of the patched model with +cases from the patched copy. The
+cases of releases 1.x and 2.0 send target 3 packets with random data, which would now disable
+kernels at random, so every case of release 2.1 is generated again with each control write
+deliberate, and each case ends with both kernels enabled. Run config sends a control packet
+whose last beat enables both kernels, and run stray sends a control packet of two beats followed
+by a stray data beat.
+
+Run enables writes every value to long, short and eight-output candidates with either kernel the
+cheaper. It covers these cases:
+
+- a disabled kernel that is the cheapest while the enabled one costs more than C_off or is
+  DC-only, which gives index 0, and an enabled kernel kept where the other one is DC-only,
+- an enabled kernel that ties with C_off while the cheaper kernel is disabled,
+- control packets in mid-traffic that turn the enable of kernel 2 on or off, with kernel 2 the
+  cheaper kernel throughout,
+- packets of several beats, payloads with every other bit set, a count of 0, a packet cut by a
+  candidate, and packets of the other targets whose bits 1:0 differ from the enables,
+- the resets and the first beats after a reset listed in section Reset above.
+
+It follows backpressure with ready=stall, config, reset with ready=random and seed=5, and stray
+with gaps=30 and seed=6 (+then=enables), since the bench keeps twelve runs.

@@ -16,7 +16,8 @@ specified in the Sintra-LFNST interface document, and what the core must provide
 Sintra-LFNST integration notes.
 
 A second block, ``lfnst_x8``, is the same engine built with eight lanes, at twice the rate. It is
-described in the section Release 2.0 below.
+described in the section Release 2.0 below. Release 2.1 adds kernel enables to lfnst_x8 as a metal-only
+ECO (section Release 2.1 below).
 
 Arithmetic
 ==========
@@ -94,6 +95,11 @@ Release 1.1 adds the DC-only rule to the decision. Kernel k is eligible when at 
 levels l_1 to l_15 is nonzero, and only off and the eligible kernels take part in the compare
 above. With neither kernel eligible the result is index 0 with C_off. The reason is given in the
 interface document, and where the flag is gathered is described under Release 1.1 below.
+
+Release 2.1 adds an enable for each kernel, written by configuration target 3. A disabled kernel
+is refused as an ineligible one, so only off and the kernels that are both eligible and enabled
+take part in the compare, and with none of them the result is index 0 with C_off. Where the
+enable enters is described under Release 2.1 below.
 
 Units
 =====
@@ -678,6 +684,155 @@ Sign-off and build
   take turns by a lock to bound the memory in use (DR-21).
 - CI runs lfnst_x8's bench check and its flow checks through placement beside lfnst's jobs, and
   keeps the aim of 20 minutes (DR-25).
+
+Release 2.1: kernel enables on lfnst_x8
+=======================================
+
+Release 2.1 lets the core turn either kernel off without changing the schedule. With both kernels
+off the engine returns index 0 for every candidate, and with one off it chooses between off and
+the other kernel. The control register, the decision and the order against candidates are given
+in the interface document, section Kernel enables (release 2.1). Release 2.0 is the hand-off and
+its base layers are fixed, so the change is a metal-only ECO of the routed lfnst_x8. It is built
+from the spare cells that release 2.0 carries, and it is their first use.
+
+Sources
+-------
+
+Release 2.0's sources are locked: rtl/ with eco/eco1 and x8/rtl.patch, and tb/ with eco/eco1 and
+x8/bench.patch. ``make eco2-src`` copies them into build/eco2/src and applies the patches of
+eco/eco2 after those of eco/eco1 and x8/:
+
+- rtl.patch adds the control register to lfnst_parser and the enable to the flag load in
+  lfnst_cost, and carries the enables and the inverse pass's kernel through lfnst and lfnst_core.
+- model.patch adds the enables to the model's parser and decision, the case enables to the
+  generator, and the cases that the patched model generates.
+
+The cases of releases 1.x and 2.0 send target 3 packets with random data, which would now disable
+kernels at random for the rest of each stream. The cases of release 2.1 are therefore generated
+again with every control write deliberate, and each case ends with both kernels on. Release 2.0's
+own cases stay as they are for lfnst_x8. The patched RTL is synthesized with lfnst_x8's frozen
+settings (``make eco2-synth``), for the equivalence proof only.
+
+Enable in the eligibility flag
+------------------------------
+
+The two enable flops sit in lfnst_parser beside the configuration writes. They load payload bits
+1:0 on every data beat of a target 3 packet (cfg_write with target_q equal to 3), and reset sets
+them to 11. Unlike the stores, the enables are reset, so that the engine starts with release
+2.0's results. A reset therefore loses what was written, and a core that uses target 3 writes it
+again after every reset (DR-26).
+
+The enable must not be read at the decision. A control packet waits in CFG_WAIT only until the
+arrays stop reading the stores, and the last decision of the candidate ahead of it comes after
+that. At eight lanes the drain ends 5 cycles before the decision of a candidate's last pass, so an
+enable read at the decision would decide that pass with the new value.
+
+We therefore take the enable into the eligibility flag as the flag is loaded for each inverse
+pass, at the pass's first output (``context_load``, which is square_valid & square_first)::
+
+   pass_enabled = inv_second ? kernel_enable[1] : kernel_enable[0]
+   eligible_q  <= eligible_s3_q & pass_enabled                      on context_load
+
+In the release 2.0 RTL that load comes at least 26 cycles before the drain ends (for a short
+candidate's last pass, and 90 cycles for a long one's), so the packet is still held back when the
+last candidate ahead of it takes its enable. The decision itself is release 1.1's stage 4 with
+``lower = cheaper & eligible_q``, and it reads no enable.
+
+One flag serves both passes, so the enable is selected by the kernel of the pass whose flag
+loads. That kernel is the sequencer's ``inv_second_q``, set at ``inv_go`` 8 cycles before the load,
+which reaches lfnst_cost as inv_second. ``final_second`` (``out_second_q``) does not serve. It loads on
+the same edge as the flag, so at that edge it still shows the previous pass, and it has no reset,
+so after a reset it can show either kernel (DR-27).
+
+Spare cells used
+----------------
+
+The edit (eco/eco2/edit.tcl) runs on release 2.0's final database. It finds its nets by query:
+
+- the configuration write as the input of the offset store's write-enable driver that is neither
+  target bit,
+- target_q, the payload bits of the beat register and inv_second_q by register name, each on the
+  copy nearest the new logic that still has room under the fanout limit of 24,
+- the flag register's load term as the NAND2 into the OA21 that drives the D of eligible_q, which
+  the script checks to be NAND(~eligible_s3_q, context_load).
+
+Each group of gates then takes the cluster with the free roles that lies nearest to the pins that
+the group joins. Run eco2-1 used 13 spare cells in 5 clusters. The place is that of the
+cluster's tie cell in um, and the nets are named as in the database.
+
+===========  ============  ========  =========================================  ====================================
+cluster      place         cell      function                                   output net
+===========  ============  ========  =========================================  ====================================
+spare_c5_r4  102.1, 81.1   NOR2x1    NOR(~target_q[1], ~target_q[0])            parser/eco2_control_target
+spare_c5_r4                NAND2x1   NAND(control_target, cfg_write)            parser/eco2_control_write_n
+spare_c5_r1  103.1, 37.1   BUFx2     repeater of control_write_n                parser/eco2_control_write_n_eco2_far
+spare_c4_r0  90.6, 5.8     INVx2     control_write                              parser/eco2_control_write
+spare_c4_r0                NOR2x1    load = NOR(control_write_n, reset)         parser/eco2_enable_load
+spare_c4_r0                AOI22x1   D of flop0 from payload bit 0              parser/eco2_enable_d[0]
+spare_c4_r0                SDFHx1    flop0, enable of kernel 1                  spare_c4_r0_flop0_qn
+spare_c4_r0                SDFHx1    flop1, enable of kernel 2                  spare_c4_r0_flop1_qn
+spare_c5_r0  106.0, 5.3    NOR2x1    hold = NOR(control_write, reset)           parser/eco2_enable_hold
+spare_c5_r0                AOI22x1   D of flop1 from payload bit 1              parser/eco2_enable_d[1]
+spare_c6_r0  115.1, 5.5    INVx2     ~inv_second_q                              core/cost/eco2_inv_first
+spare_c6_r0                AO22x1    inv_second_q ? ~enable[1] : ~enable[0]     core/cost/eco2_pass_disabled
+spare_c6_r0                OAI22x1   (eligible_s3_q & enabled) | ~context_load  core/cost/eco2_flag_term
+===========  ============  ========  =========================================  ====================================
+
+The spare flops have no reset pin, so reset is taken in front of D. Each AOI22 gives
+D = ~(load & ~payload | hold & ~enable), with the payload bit taken inverted from the beat
+register's QN and the enable from the flop's own QN. D is 1 in reset, the payload bit on a
+control write and the held value otherwise. The flops are already on the ungated clock and in
+their chains, so each takes only D off the tie net, and the clock tree and the chain order stay.
+
+The OAI22 takes the place of the NAND2 on the B input of the flag register's OA21. With the kernel
+enabled it gives the NAND's value, eligible_s3_q | ~context_load. Its fourth input (B2) stays on
+the tie net, and the old NAND is left without a load. The AO22 stands in for the mux, with the
+cluster's INVx2 on one select.
+
+A new load more than 80 um from its net's driver and from every start pin of its net is reached
+through a spare buffer from the cluster nearest the middle of the span, so that no x1 gate drives
+such a wire alone. In eco2-1 only control_write_n needed one. It runs 86.8 um (x plus y) from
+the decode cluster north of the band to the enable cluster in the south band.
+
+No cell was added, moved, resized or removed. 29 nets are routed: the 11 new gate outputs and 18
+start nets whose pins change. These are the inverted outputs of the two target_q copies, a copy of
+cfg_write, the inverted payload bits 0 and 1, two copies of reset, inv_second_q, the inverted
+eligible_s3_q, context_load, the old NAND's output, the QN nets of the two flops and the tie nets
+of the five clusters. They are routed as in release 1.1, in a scratch design in which every other
+net is special wiring, and spliced back. A comparison of the DEFs of eco2-1 shows that every other
+net keeps its wires. The goal nets_rerouted is at most 35, which allows 3 more held nets for pin
+access in each of two route attempts.
+
+Timing on extracted parasitics after the edit (run eco2-1):
+
+============================  ===========  ==========
+paths                         setup, SS    hold, FF
+============================  ===========  ==========
+whole block                   +32.8 ps     +5.7 ps
+through the spare cells used  +149.8 ps    +30.1 ps
+============================  ===========  ==========
+
+The whole-block figures are release 2.0's, so the worst paths of the block are not on the new
+logic.
+
+Sign-off and build
+------------------
+
+- The level is ``lfnst_x8_eco2`` (signoff/lfnst_x8_eco2.toml, top module lfnst_x8). Its locked
+  limits are lfnst_x8's, die area included.
+- Its [frozen] table starts from release 2.0's final database and keeps ports, pins, pin order,
+  outline, base layers and the clock tree. Its own goals hold cells added, removed, moved and
+  resized at 0 and bound nets_rerouted at 35.
+- files.synth is the synthesized patched netlist. Our own checks run on the ECO's database as on
+  lfnst_x8, and the spare-cell check reads the list of cells that the edit took into use and holds
+  the others to their ties.
+- Two figures describe the revision for integration. ``make eco2-check-masks`` lists the GDS
+  layers whose merged shapes differ from release 2.0's, which are the masks that the revision cuts,
+  and fails on any base layer. ``make eco2-check-abstract`` fails when the LEF differs from
+  views/x8.
+- ``make signoff`` rebuilds and signs off four levels: release 1.0, release 1.1, lfnst_x8 and
+  release 2.1. The ECO's stages run after lfnst_x8's, beside its sign-off, and the ECO route takes
+  the route lock like the detailed routes. The four-level call has not run yet.
 
 Verification
 ============

@@ -380,9 +380,28 @@ if {$enabled != [dict size $flops]} {
 # cluster's tie cell, no load and do-not-touch set, and each flop its D on
 # the tie, the ungated clock and scan_en. The largest distance from a point
 # of the rows to the nearest cluster is judged below.
+# LFNST_SPARE_USED names a file of the spare cells that a metal-only change
+# has taken into use. Those may leave the tie and do-not-touch, but each pin
+# that left the tie must be on a driven net, and each output must have a
+# load. Every other spare cell is held to the rules above.
 if {[info exists ::env(LFNST_SPARE_PITCH)]} {
   set pitch $::env(LFNST_SPARE_PITCH)
   set flop_nets {D tie CLK * SE * SI * QN *}
+  set used {}
+  if {[info exists ::env(LFNST_SPARE_USED)]} {
+    set stream [open $::env(LFNST_SPARE_USED)]
+    set used [split [string trim [read $stream]] "\n"]
+    close $stream
+    if {![llength $used]} {
+      fail "$::env(LFNST_SPARE_USED) names no spare cell"
+    }
+    foreach name $used {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![is_spare $inst]} {
+        fail "$name, taken into use, is not a spare cell"
+      }
+    }
+  }
 
   # The clock tree's buffers and inverters are walked back to the port, and
   # no clock gate may stand on the way.
@@ -432,11 +451,25 @@ if {[info exists ::env(LFNST_SPARE_PITCH)]} {
         incr wrong
       }
     }
+    set in_use [expr {[lsearch -exact $used [$inst getName]] >= 0}]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
       set pin [[$iterm getMTerm] getName]
       set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      if {$in_use && $net_name ne $low && !([is_flop $inst] && $pin ne "D")} {
+        set drivers 0
+        set loads 0
+        if {$net ne "NULL"} {
+          set drivers [llength [lsearch -all -inline [lmap other [$net getITerms] {$other isOutputSignal}] 1]]
+          set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - $drivers}]
+        }
+        if {$drivers != 1 || $loads < 1} {
+          fail "spare pin [$inst getName]/$pin, taken into use, is on '$net_name' with $drivers drivers and $loads loads"
+          incr wrong
+        }
+        continue
+      }
       if {[is_flop $inst]} {
         set expected [dict get $flop_nets $pin]
         if {$expected eq "tie"} {
@@ -452,7 +485,7 @@ if {[info exists ::env(LFNST_SPARE_PITCH)]} {
         incr wrong
       }
     }
-    if {![is_flop $inst] && ![$inst isDoNotTouch]} {
+    if {!$in_use && ![is_flop $inst] && ![$inst isDoNotTouch]} {
       fail "spare cell [$inst getName] is not do-not-touch"
       incr wrong
     }
@@ -468,7 +501,7 @@ if {[info exists ::env(LFNST_SPARE_PITCH)]} {
   if {[dict size $clusters] != $expected_clusters} {
     fail "[dict size $clusters] spare clusters, not the $expected_clusters of a $pitch um grid"
   } elseif {!$wrong} {
-    pass "$spare_count spare cells in [dict size $clusters] clusters of $kinds, inputs tied, outputs free but for the chains"
+    pass "$spare_count spare cells in [dict size $clusters] clusters of $kinds, [llength $used] taken into use and driven, the others with inputs tied and outputs free but for the chains"
   }
 
   # Distance from points 1 um apart on the rows to the nearest cluster's

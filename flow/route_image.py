@@ -155,12 +155,31 @@ for inst in macros:
         region.transform(kdb.Trans.R90)
     top.shapes(text_layer).insert(region.moved(outline.center() - kdb.Point()))
 
+# SPARE CELLS IN USE
+# SPARES_USED names a file of the spare cells that a metal-only change took
+# into use. Each is marked by a square frame 4 um wide.
+marker_layer = layout.layer(103, 0)
+legend = [(layer, name) for layer, (_, name, _) in zip(unit_layers, units)]
+if os.environ.get("SPARES_USED"):
+    used = [line.strip() for line in open(os.environ["SPARES_USED"]) if line.strip()]
+    for name in used:
+        inst = block.findInst(name)
+        if inst is None:
+            raise SystemExit(f"spare cell {name} is not in {database_file}")
+        center = inst.getBBox()
+        x = (center.xMin() + center.xMax()) // 2
+        y = (center.yMin() + center.yMax()) // 2
+        outer = kdb.Region(kdb.Box(x - 2 * micron, y - 2 * micron, x + 2 * micron, y + 2 * micron))
+        inner = kdb.Region(kdb.Box(x - round(1.4 * micron), y - round(1.4 * micron), x + round(1.4 * micron), y + round(1.4 * micron)))
+        top.shapes(marker_layer).insert(outer - inner)
+    legend.append((marker_layer, "spare cells used"))
+
 # LEGEND
 legend_x = die.xMax() + 6 * micron
-for index, (_, name, _) in enumerate(units):
+for index, (layer, name) in enumerate(legend):
     y = die.yMax() - round((index * 10 + 5) * micron)
     swatch = kdb.Box(legend_x, y - 2 * micron, legend_x + 6 * micron, y + 2 * micron)
-    top.shapes(unit_layers[index]).insert(swatch)
+    top.shapes(layer).insert(swatch)
     glyphs = font.text(name, layout.dbu, 5.0)
     top.shapes(text_layer).insert(glyphs.moved(kdb.Vector(legend_x + 9 * micron, y - glyphs.bbox().center().y)))
 
@@ -169,7 +188,7 @@ view = lay.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
 styles = [(layer, color, 0) for layer, (_, _, color) in zip(unit_layers, units)]
-styles += [(macro_layer, 0x000000, 1), (outline_layer, 0x000000, 1), (text_layer, 0x000000, 0)]
+styles += [(macro_layer, 0x000000, 1), (outline_layer, 0x000000, 1), (text_layer, 0x000000, 0), (marker_layer, 0x000000, 0)]
 for layer, color, pattern in styles:
     info = layout.get_info(layer)
     node = lay.LayerPropertiesNode()
