@@ -498,10 +498,12 @@ way, and joins a scan chain like any other flop, with SI from the previous flop'
 to the next scan input. A spare flop is therefore clocked in every cycle of clk and tested by the
 shift test, and needs no new clock or scan connection when it is taken into use.
 
-No metal-only change has been made to lfnst_x8, and the flow has no script for one. Such a change
-keeps the base layers, so every cell keeps its master and its place. It changes only V1 to V6 and
-M2 to M7, the layers of the block's signal routing, and leaves the cells' M1 and the supply grid
-as they are. To take a spare cell into use, a change must:
+A metal-only change keeps the base layers, so every cell keeps its master and its place. Its
+wires lie on M2 to M7 and V1 to V6, the layers of the block's signal routing, and it leaves the
+supply grid as it is. M1 changes only where a V1 via's bottom enclosure reaches past the M1 pin
+that it lands on, so that a via added or removed at a pin adds or removes a sliver of M1 (18 by
+11 nm in release 2.1, see section Release 2.1). Release 2.1 is the first such change
+(eco/eco2/edit.tcl). To take a spare cell into use, a change must:
 
 - clear do-not-touch on each gate that it uses and on that cluster's tie net, because OpenROAD
   refuses changes to a do-not-touch instance (in run x8-1 a fault script stopped with ODB-0368
@@ -516,3 +518,89 @@ The change leaves the pins, the supply straps and the die as they are, and its w
 layers that the LEF already obstructs over the core, so the committed LEF stays valid. The chains
 keep their flops and order, so the chain file stays valid too. The netlist, SPEF, Liberty views
 and GDS change, so they are written again from the changed database and signed off again.
+
+Release 2.1
+===========
+
+Release 2.1 (level lfnst_x8_eco2) is lfnst_x8 with the kernel enables, made as a metal-only change
+of release 2.0's routed block from its spare cells. The register and its rules are in the
+interface's section Kernel enables (release 2.1). The figures below are those of run eco2-1, the
+ECO stages on release 2.0's final database in the development build.
+
+Control register and reset
+--------------------------
+
+Configuration target 3 writes the enables: payload bit 0 for kernel 1 and bit 1 for kernel 2. Both
+are 1 after reset, so a core that never writes target 3 gets release 2.0's results. Unlike the
+kernels, the rate table and the offsets, the control register does not keep its contents through a
+reset. A core that uses target 3 must send it again after every reset of the engine, ahead of its
+first candidate, or the candidates after the reset are searched with both kernels. A control packet
+is ordered like every configuration packet: it waits for the drain, candidates handed over before
+it keep the old enables, and every candidate whose first header follows it sees the new ones.
+
+The boundary
+------------
+
+Ports, pins, die, supply straps, schedule, interval and latency are those of lfnst_x8. The LEF of
+release 2.1 is byte for byte views/x8/lfnst_x8.lef, so the chip's floorplan, pin access and
+straps stand. The Liberty views change only through the re-extraction: in run eco2-1 no arc moved
+by more than 0.32 ps at SS or 0.16 ps at FF, and views/x8_eco2 holds the new files. The chain file
+of lfnst_x8 (scan_chains_cts.txt) stays valid, since the two enable flops were already spare flops
+in their chains. Test patterns must be generated from release 2.1's netlist, because the two flops
+now load their D from the new logic.
+
+Masks
+-----
+
+The revision cuts the masks of M1 to M6 and V1 to V5. M7, V6 and every base layer are those of
+release 2.0, as the own check of the GDS found in run eco2-1:
+
+=====  ===============================  =================================
+layer  shapes that differ from 2.0      area of the difference
+=====  ===============================  =================================
+M1     52                               0.010 um2 (vias' bottom enclosures)
+M2     444                              3.316 um2
+M3     509                              11.247 um2
+M4     176                              6.776 um2
+M5     44                               1.829 um2
+M6     19                               6.327 um2
+V1     165                              0.053 um2
+V2     776                              0.251 um2
+V3     317                              0.137 um2
+V4     49                               0.028 um2
+V5     39                               0.030 um2
+=====  ===============================  =================================
+
+The M1 difference lies at the pins of the spare cells in use and of the cells whose nets were
+routed again, between (63.2, 5.2) and (142.0, 91.8) um. Each piece is the 18 by 11 nm part of a
+V1 via's bottom enclosure that lies outside the M1 pin, so a revision that must keep M1 would need
+the router to land every V1 inside its pin.
+
+Spare cells used and left
+-------------------------
+
+The change uses 13 of the 770 spare gates and flops, in 5 of the 77 clusters:
+
+===========  ================  ===========================================  ====================
+cluster      place (um)        cells in use                                 left in the cluster
+===========  ================  ===========================================  ====================
+spare_c5_r4  (102.1, 81.0)     NOR2 and NAND2 of the control write          INV, BUF, AOI22,
+                                                                            OAI22, XOR2, AO22,
+                                                                            2 flops
+spare_c5_r1  (103.1, 37.0)     BUFx2, repeater of the control write         every other cell
+spare_c4_r0  (90.6, 5.7)       2 flops (enables), INV, NOR2, AOI22          NAND2, BUF, OAI22,
+                                                                            XOR2, AO22
+spare_c5_r0  (105.9, 5.1)      NOR2 and AOI22 of the second enable          INV, BUF, NAND2,
+                                                                            OAI22, XOR2, AO22,
+                                                                            2 flops
+spare_c6_r0  (115.0, 5.4)      INV, AO22 and OAI22 of the kernel select     NAND2, NOR2, BUF,
+                                                                            AOI22, XOR2, 2 flops
+===========  ================  ===========================================  ====================
+
+runs/x8-eco2-route.png marks them on the routed block. The other 72 clusters are untouched, with
+their inputs on their tie nets and do-not-touch set, and the floorplan check holds them to that.
+The south band between x = 90 and 120 um has now used both flops of spare_c4_r0 and most gates of
+three clusters, so a later change near the parser's payload bits or the cost unit should draw from
+spare_c3_r0, spare_c7_r0 or the clusters of row 1. The longest new net is the control write from
+spare_c5_r4 to the enable register, 50.1 um to the repeater and 45.0 um beyond it.
+

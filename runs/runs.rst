@@ -55,6 +55,7 @@ eco1-10   closing run, lfnst_eco1 OPEN     signoff  +47.3      0           +6.8 
 eco1-11   diagonal ends patched            signoff  +47.3      0           +6.8       0         0    13,173, 51% (f)
 x8-1      lfnst_x8 first full pass, PASS   signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
 rel-2.0   release 2.0, three levels, PASS  signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
+eco2-1    release 2.1 metal-only ECO       signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
 ========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
@@ -81,6 +82,10 @@ passed (runs/x8-1.rst).
 rel-2.0 is the release run of release 2.0: one ``make signoff`` from a clean checkout of commit
 6948697 with the release bars, which rebuilt and signed off lfnst, lfnst_eco1 and lfnst_x8 in 240
 minutes (runs/release-2.0.rst). Its row gives lfnst_x8, whose views and reports equal x8-1's.
+
+eco2-1 is release 2.1's metal-only ECO on release 2.0's final database in the working checkout on
+8 threads (commit a6666a6), with one sign-off of lfnst_x8_eco2 that passed every group but three
+that could not pass there (runs/x8-eco2.rst). The ECO adds no cell, so its area is release 2.0's.
 
 place-1 to place-7 were made on the RTL of commit b443089, and place-7 is the flow of commit
 4983e0a. place-8 is the flow of commit 913d05b, route-1 that of commit 9189480, and place-9 the

@@ -21,17 +21,19 @@ start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 
 # ECO BOUNDS
-# The edit takes 13 spare cells into use: a NOR2 and a NAND2 for the
+# The edit takes 14 spare cells into use: a NOR2 and a NAND2 for the
 # control write, an inverter, two NOR2 and two AOI22 for the enables' next
-# state, the two flops, an inverter, the AO22 and the OAI22 of the kernel
-# select, and one buffer as the repeater of the control write. That makes
-# 11 new nets (an output for each gate). It changes the pins of 18 start
-# nets: the two target_q outputs, a copy of cfg_write, the two payload bits,
-# two copies of reset, inv_second_q, the inverted eligible_s3_q,
-# context_load, the output of the flag's NAND, which loses its load, the
-# QN nets of the two flops, and the tie nets of the 5 clusters used. Each
-# route attempt may release 3 more held nets for pin access, and two
-# attempts are allowed for: 11 + 18 + 2 x 3 = 35.
+# state, the two enable flops, a third spare flop as a copy of beat_q[0],
+# whose sinks are at the fanout limit, an inverter, the AO22 and the OAI22
+# of the kernel select, and one buffer as the repeater of the control
+# write. That makes 11 new nets (an output for each gate). It changes the
+# pins of 19 start nets: the two target_q outputs, a copy of cfg_write,
+# beat_q[0]'s next state and beat_q[1]'s output, two copies of reset,
+# inv_second_q, the inverted eligible_s3_q, context_load, the output of the
+# flag's NAND, which loses its load, the QN nets of the three flops, and the
+# tie nets of the 5 clusters used. Each route attempt may release 3 more
+# held nets for pin access, and two attempts are allowed for:
+# 11 + 19 + 2 x 3 = 36.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -50,7 +52,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 35
+max = 36
 
 # MODES
 [[mode]]

@@ -1,6 +1,7 @@
 source flow/backend.tcl
 source flow/checks.tcl
 source flow/spare_cells.tcl
+source flow/netlist.tcl
 set eco_dir $::env(ECO2_FLOW)
 file mkdir $eco_dir/reports
 read_stage $flow_dir/final.odb
@@ -65,8 +66,10 @@ proc loads_of {net} {
 
 # REGISTER OUTPUTS
 # Every flop has only QN. A register may have clones, and its true value
-# stands on the output of an inverter on a copy's QN. The copy nearest to
-# the new logic serves, among those with room under the fanout limit of 24.
+# stands on the output of an inverter on a copy's QN. A copy serves only if
+# its sinks, counted through buffers and inverters, stay within the fanout
+# limit of 24 with the new loads, and the one nearest to the new logic is
+# taken.
 set registers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
@@ -76,13 +79,24 @@ foreach inst [$block getInsts] {
   dict lappend registers $name $inst
 }
 
-proc register_copies {name polarity} {
+proc original_register {name} {
+  foreach inst [dict get $::registers $name] {
+    if {![string match *_clone* [$inst getName]]} {
+      return $inst
+    }
+  }
+  utl::error FLW 215 "register $name has only clones"
+}
+
+proc register_copies {name polarity {loads 0}} {
   if {![dict exists $::registers $name]} {
     utl::error FLW 201 "register $name is not in the database"
   }
   set nets {}
   foreach inst [dict get $::registers $name] {
     set inverted [[$inst findITerm QN] getNet]
+    set repeaters {}
+    if {$loads && [llength [leaf_loads $inverted repeaters]] + $loads > 24} continue
     if {$polarity eq "inverted"} {
       lappend nets $inverted
       continue
@@ -93,7 +107,7 @@ proc register_copies {name polarity} {
       }
     }
   }
-  if {![llength $nets]} {
+  if {!$loads && ![llength $nets]} {
     utl::error FLW 202 "register $name has no $polarity output"
   }
   return $nets
@@ -164,9 +178,13 @@ if {$write_net eq ""} {
 }
 set write_copies [buffer_tree $write_net]
 
-set flag_register [lindex [dict get $registers core/cost/eligible_q] 0]
+set flag_register [original_register core/cost/eligible_q]
 set flag_mux [driver_of [[$flag_register findITerm D] getNet]]
 set stage3_inverted [lindex [register_copies core/cost/eligible_s3_q inverted] 0]
+set repeaters {}
+if {[llength [leaf_loads $stage3_inverted repeaters]] >= 24} {
+  utl::error FLW 214 "eligible_s3_q has no room for the flag term's load"
+}
 if {![string match OA21x* [[$flag_mux getMaster] getName]]} {
   utl::error FLW 205 "eligible_q is loaded through [[$flag_mux getMaster] getName], not OA21"
 }
@@ -251,14 +269,37 @@ proc new_net {name} {
 # register holds in the south band, and the flag register of the cost unit.
 # The control decode sits at the target register, and the kernel select at
 # the flag.
-set beat_0 [nearest_copy [register_copies parser/beat_q\[0\] inverted] [center $flag_mux]]
-set beat_1 [nearest_copy [register_copies parser/beat_q\[1\] inverted] [center $flag_mux]]
-set enable_cluster [pick_cluster {flop0 flop1 inv nor aoi} \
-  [list [center [driver_of $beat_0]] [center [driver_of $beat_1]] [center $flag_mux]]]
+set beat_places [lmap bit {0 1} {center [original_register parser/beat_q\[$bit\]]}]
+set enable_cluster [pick_cluster {flop0 flop1 inv nor aoi} [concat $beat_places [list [center $flag_mux]]]]
 set enable_place [cluster_place $enable_cluster]
-set hold_cluster [pick_cluster {nor aoi} [list $enable_place [center [driver_of $beat_1]]]]
-set target_1 [nearest_copy [register_copies parser/target_q\[1\] inverted] $enable_place]
-set target_0 [nearest_copy [register_copies parser/target_q\[0\] inverted] $enable_place]
+set hold_cluster [pick_cluster {nor aoi} [list $enable_place [lindex $beat_places 1]]]
+
+# PAYLOAD BITS
+# A payload bit whose register has no copy with room for a load gets a new
+# copy: a spare flop from the cluster nearest the enable register, loading
+# the register's own next state, so that it always holds the same value.
+set clones {}
+proc payload_bit {bit place} {
+  set name parser/beat_q\[$bit\]
+  set copies [register_copies $name inverted 1]
+  if {[llength $copies]} {
+    return [nearest_copy $copies $place]
+  }
+  set original [original_register $name]
+  foreach role {flop0 flop1} {
+    if {![catch {pick_cluster $role [list $place]} cluster]} {
+      set clone [use_spare $cluster $role [list D [[$original findITerm D] getNet]]]
+      lappend ::clones [list $clone $original]
+      puts "ECO2 clone: [$clone getName] copies [$original getName], whose sinks are at the limit"
+      return [[$clone findITerm QN] getNet]
+    }
+  }
+  utl::error FLW 213 "no spare flop is left for a copy of $name"
+}
+set beat_0 [payload_bit 0 $enable_place]
+set beat_1 [payload_bit 1 $enable_place]
+set target_1 [nearest_copy [register_copies parser/target_q\[1\] inverted 1] $enable_place]
+set target_0 [nearest_copy [register_copies parser/target_q\[0\] inverted 1] $enable_place]
 set decode_cluster [pick_cluster {nor nand} \
   [list [center [driver_of $target_1]] [center [driver_of $target_0]] $enable_place]]
 set select_cluster [pick_cluster {inv mux oai} [list [center $flag_mux] $enable_place]]
@@ -300,7 +341,7 @@ use_spare $enable_cluster flop1 [list D [lindex $enable_d 1]]
 # becomes (eligible_s3_q & enabled) | ~context_load, in place of the NAND,
 # whose output is left without a load.
 set select_place [cluster_place $select_cluster]
-set second [nearest_copy [register_copies core/sequencer/inv_second_q true] $select_place]
+set second [nearest_copy [register_copies core/sequencer/inv_second_q true 2] $select_place]
 set first [new_net core/cost/eco2_inv_first]
 set disabled [new_net core/cost/eco2_pass_disabled]
 set flag_term [new_net core/cost/eco2_flag_term]

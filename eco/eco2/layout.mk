@@ -103,7 +103,7 @@ endif
 ECO2_CHECKS_DIR = build/eco2/checks
 ECO2_ROUTED = ROUTED_DIR=$(ECO2_FLOW) CHECKS_DIR=$(ECO2_CHECKS_DIR) EQUIV_REPORT=build/signoff/lfnst_x8_eco2/report.json
 ECO2_OWN_CHECKS = $(ECO2_OWN_CHECKS_FUNCTION) eco2-check-routed-floorplan $(foreach check,$(ROUTED_CHECKS),eco2-$(call routed_target,$(check))) \
-  eco2-check-views eco2-scan-sim-final eco2-check-masks eco2-check-abstract
+  eco2-check-views eco2-scan-sim-final eco2-check-masks eco2-check-abstract eco2-report
 
 .PHONY: eco2-check-routed-floorplan eco2-check-views eco2-scan-sim-final eco2-check-masks eco2-check-abstract
 eco2-check-routed-floorplan:
@@ -146,3 +146,12 @@ eco2-signoff: eco2-src eco2-synth eco2-gds eco2-views
 eco2-route-image:
 	FLOW_DIR=$(ECO2_FLOW) IMAGE=runs/x8-eco2-route.png SPARES_USED=$(ECO2_FLOW)/spares_used.txt \
 	  openroad -no_init -exit -python flow/route_image.py
+
+# The spare cells in use by cluster, the nets routed again with their
+# lengths, and the longest new net with its repeaters.
+.PHONY: eco2-report
+eco2-report:
+	mkdir -p $(ECO2_CHECKS_DIR)
+	openroad -no_init -exit -python eco/eco2/report.py $(ECO2_FLOW)/final.odb $(ECO2_FLOW)/spares_used.txt \
+	  $(ECO2_FLOW)/route_nets.txt build/x8/flow/final.odb 2>&1 | tee $(ECO2_CHECKS_DIR)/report.txt
+	grep -q '^REPORT longest new net' $(ECO2_CHECKS_DIR)/report.txt

@@ -1,0 +1,170 @@
+=======================================
+Release 2.1 ECO: runs eco2-1 and eco2-2
+=======================================
+
+Release 2.1 (level lfnst_x8_eco2) adds the kernel enables to release 2.0's routed lfnst_x8 as a
+metal-only change. The function is the patch set in eco/eco2 (RTL, model and cases), and the
+layout change is the stage set of eco/eco2/layout.mk on lfnst_x8's final database: edit, route of
+the changed nets, finish with extraction, GDS and views.
+
+- eco2-1 ran the stages in the development checkout (commit a6666a6 with its build of release 2.0)
+  on 8 threads, and one sign-off of lfnst_x8_eco2.
+- eco2-2 is the closing run: one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` of commit a6666a6
+  from a clean checkout beside the specification's lock, with build/ empty, which rebuilt and
+  signed off all four levels.
+
+The edit
+========
+
+The edit finds its nets by query: the target register's outputs, the copy of cfg_write that
+feeds the offset store's write enable, the payload bits of the beat register, the reset tree, the
+sequencer's inv_second_q, and the flag register's load term (an OA21 whose B input is
+NAND(~eligible_s3_q, context_load)). It takes each gate from the spare cluster nearest the pins
+that it joins, clears do-not-touch on the cell and its cluster's tie net, and moves only the pins
+that it uses off the tie. The first placement estimate put the reset input on a copy of reset
+whose wire already spans 120 um, and that net then broke the 320 ps slew limit at the beat
+register's load copies (330 ps), so copies whose pins span more than 100 um come last. A new load
+more than 80 um from its net's driver or start pins is reached through a spare buffer, which the
+control write needed (86.8 um).
+
+``make eco2-report`` on eco2-1::
+
+   REPORT 13 of 770 spare cells in use, in 5 clusters
+   REPORT cluster spare_c4_r0 at (90.6, 5.7): aoi, flop0, flop1, inv, nor
+   REPORT cluster spare_c5_r0 at (105.9, 5.1): aoi, nor
+   REPORT cluster spare_c5_r1 at (103.1, 37.0): buf
+   REPORT cluster spare_c5_r4 at (102.1, 81.0): nand, nor
+   REPORT cluster spare_c6_r0 at (115.0, 5.4): inv, mux, oai
+   REPORT 29 nets routed again, 11 of them new
+   REPORT longest new net parser/eco2_control_write_n: 50.1 um, driven by spare_c5_r4_nand
+   REPORT repeater spare_c5_r1_buf drives parser/eco2_control_write_n_eco2_far (45.0 um) from parser/eco2_control_write_n
+
+The 18 start nets routed again are the two target_q outputs (50.2 and 49.2 um), the cfg_write copy
+net10216 (90.3 um), the payload bits beat_q[0] and beat_q[1] (4.9 and 90.9 um), the reset copies
+net11730 and net11731 (120.4 and 131.1 um), inv_second_q (160.2 um), ~eligible_s3_q (44.7 um),
+context_load (30.8 um), the flag NAND's output, which lost its only load and its wire, the QN
+nets of the two enable flops (27.0 and 26.7 um) and the tie nets of the 5 clusters.
+
+The route
+=========
+
+The route is release 1.1's: a scratch design in which every other net is special wiring, the
+router on the changed nets, and a splice of their wires into the edited database
+(eco/eco1/route.sh). It needed one round and one attempt::
+
+   HOLD: 77851 nets held as special wiring (3038455 shapes), 96 without wires, 29 changed and 0 with M1 or M2 over a new cell left to route, 0 of 0 keep-outs on held nets
+   ECO1 route: 0 markers left
+   SPLICE: wires of 28 of 29 changed nets copied into build/eco2/flow/routed_1.odb
+   PATCH: 15 patches on 6 routed nets for 10 new corner-spacing markers, 0 without a patch
+   KEEPOUTS: 0 new markers (none), 0 keep-outs added, 0 held nets released on M2, 0 nets to route in the next round, 0 new markers without a keep-out, 0 of one net alone
+
+No pin lacked an access point (DRT-1231), and the 10 wire ends left at corner spacing to held
+wires were lengthened by the splice's patch step, as in release 1.1. The comparison of the DEFs
+after the finish stage::
+
+   WIRES 77965 nets at the start, 77976 after the ECO, 11 new
+   WIRES 18 start nets have other wires, 29 nets were routed by the ECO
+   WIRES PASS: every net that the ECO did not route keeps its wires
+
+Stage minutes of eco2-1 (build/eco2/flow/reports/minutes.txt): edit 1, route 11, finish 4, GDS
+under 1, views 3.
+
+Timing
+======
+
+The finish stage on extracted wires::
+
+   ECO2 finish on extracted wires: setup 32.8 ps, hold 5.7 ps, 0 slew and 0 capacitance misses
+   ECO2 finish: worst setup through the spare cells at ss 149.8 ps
+   ECO2 finish: worst hold through the spare cells at ff 30.1 ps
+
+The worst new setup path runs from the reset synchronizer through the cfg_write buffers, the
+control decode, the repeater and the load NOR into the enable flop of kernel 2.
+
+Masks
+=====
+
+``make eco2-check-masks`` against release 2.0's GDS::
+
+   MASKS changed: M1, M2, V1, V2, M3, V3, M4, V4, M5, V5, M6
+   MASKS M1: differs
+   MASKS PASS: no base layer differs
+
+M1 differs in 52 shapes of 0.010 um2 in all, each 18 by 11 nm, at the pins of the spare cells in
+use and of cells on the rerouted nets. They are the parts of V1 vias' bottom enclosures that lie
+outside the M1 pins, so a via added or removed at a pin changes M1. The integration notes were
+corrected to say so. ``make eco2-check-abstract``::
+
+   ABSTRACT PASS: build/eco2/flow/views/lfnst_x8.lef equals views/x8/lfnst_x8.lef (2002 lines)
+
+Both checks were seen failing on a bad input: a gate rectangle drawn into the GDS
+(``MASKS FAIL: base layers differ: Gate drawing``) and a LEF pin moved by 1.08 um
+(``ABSTRACT FAIL``), which are fault entries base_layer_changed and abstract_changed.
+
+Function on release 2.0
+=======================
+
+``make eco2-x8-record`` runs release 2.1's bench runs on release 2.0's RTL. The four runs that
+chain the enables case, and the case alone, fail with 430 mismatching beats each, from the first
+candidate with both kernels off. The other eight runs pass, so the edited config and stray cases
+behave on release 2.0 as before.
+
+Sign-off of eco2-1
+==================
+
+The sign-off of lfnst_x8_eco2 in eco2-1 was started by a ``make -n signoff`` that ran its
+recursive makes for real, since recipe lines that name $(MAKE) run under -n. The inner makes
+inherited -n, so every make inside it only printed its commands: the stages found nothing to
+build, and the sign-off read eco2-1's layout as built before. Every group passed but three that
+could not pass in that run:
+
+- rebuilt: views/x8_eco2 was written after the run had started,
+- record: runs/signoff.csv had no row for the new level,
+- faults: base_layer_changed and abstract_changed call make, which printed its commands only. The
+  three bench fault entries were caught (enable_at_decision, enable_by_final_second and
+  enable_reset_lost).
+
+Its other lines::
+
+   PASS  frozen       6 of 6 items passed, 341 s
+   PASS  equiv        6 of 6 items passed, 535 s
+   PASS  rtl          6 of 6 items passed, 1107 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1028 s
+   PASS  lvs          7 of 7 items passed, 449 s
+
+The goals were cells added, removed, moved and resized 0 (at most 0) and nets_rerouted 29 (at
+most 35). Equivalence proved 10,601 of 10,601 registers against the patched synthesis and 10,557
+of 10,557 against the RTL.
+
+Before and after
+================
+
+Release 2.0's figures are from sign-off of lfnst_x8 on the same build (equal to the release run
+of release 2.0, whose record they compared with), and release 2.1's from eco2-1's sign-off.
+
+==============================  ==================  ==================
+figure                          release 2.0         release 2.1
+==============================  ==================  ==================
+setup WNS, func, SS             +32.8 ps            +32.8 ps
+setup WNS, func, FF             +302.0 ps           +302.4 ps
+setup WNS, shift, SS            +446.4 ps           +446.4 ps
+setup WNS, shift, FF            +471.1 ps           +471.1 ps
+hold WNS, func and shift, SS    +21.8 ps            +21.8 ps
+hold WNS, func and shift, FF    +5.7 ps             +5.7 ps
+TNS, setup and hold             0                   0
+port skew, SS                   29.5 ps             29.5 ps
+cells added, removed, moved,    --                  0, 0, 0, 0
+resized
+nets routed again               --                  29 (at most 35)
+ports, pins, pin order,         --                  0 changes each
+outline, base layers, clock
+tree
+placed cells                    78,875              78,875
+signal wire                     476,415 um          476,921 um
+vias                            806,227             806,761
+static IR drop, VDD             0.99% (6.91 mV)     0.99% (6.91 mV)
+power, workload at TT           63.29 mW            63.29 mW
+masks                           --                  M1 to M6, V1 to V5
+spare cells in use              0 of 770            13 of 770, in 5 of 77 clusters
+==============================  ==================  ==================
