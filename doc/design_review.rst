@@ -318,7 +318,7 @@ packet with the new value. Taken into the flag at context_load, it is read at le
 before the drain ends. The bench covers this with control packets right behind a candidate's last
 beat, and the fault entry enable_at_decision of release 2.1's sign-off configuration, which reads
 the enable at the decision, must fail the bench. The reading found the change to need 4 to 6 of
-the 77 spare clusters (eco2-1 used 5), the longest new path with one repeater to be about 500 ps,
+the 77 spare clusters (eco2-2 used 5), the longest new path with one repeater to be about 500 ps,
 and no new hold path short enough to fail.
 
 The four-level ``make signoff`` of release 2.1 has not run yet, so the last column names the

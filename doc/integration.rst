@@ -524,8 +524,9 @@ Release 2.1
 
 Release 2.1 (level lfnst_x8_eco2) is lfnst_x8 with the kernel enables, made as a metal-only change
 of release 2.0's routed block from its spare cells. The register and its rules are in the
-interface's section Kernel enables (release 2.1). The figures below are those of run eco2-1, the
-ECO stages on release 2.0's final database in the development build.
+interface's section Kernel enables (release 2.1). The figures below are those of run eco2-2, the
+ECO stages on release 2.0's final database in the development build, with the same scripts as the
+closing run (runs/x8-eco2.rst).
 
 Control register and reset
 --------------------------
@@ -543,43 +544,53 @@ The boundary
 
 Ports, pins, die, supply straps, schedule, interval and latency are those of lfnst_x8. The LEF of
 release 2.1 is byte for byte views/x8/lfnst_x8.lef, so the chip's floorplan, pin access and
-straps stand. The Liberty views change only through the re-extraction: in run eco2-1 no arc moved
-by more than 0.32 ps at SS or 0.16 ps at FF, and views/x8_eco2 holds the new files. The chain file
-of lfnst_x8 (scan_chains_cts.txt) stays valid, since the two enable flops were already spare flops
-in their chains. Test patterns must be generated from release 2.1's netlist, because the two flops
-now load their D from the new logic.
+straps stand. The Liberty views in views/x8_eco2 differ from release 2.0's in one port:
+
+=================================  ===================  ===================
+arc of cand_data[0] at SS          release 2.0          release 2.1
+=================================  ===================  ===================
+setup to clk, rise and fall        -131.5, -113.3 ps    -102.2, -92.9 ps
+hold to clk, rise and fall         164.9, 155.0 ps      143.6, 138.8 ps
+=================================  ===================  ===================
+
+The setup requirement of cand_data[0] grows by 29.3 ps at SS (13.1 ps at FF), because the bit
+now also reaches the copy flop of beat_q[0] in spare_c5_r0, 14 um east of the beat register. It
+stays far inside the port's budget of 400 ps. Every other arc moved by at most 0.33 ps, through
+the re-extraction. The chain file of lfnst_x8 (scan_chains_cts.txt) stays valid, since the three
+flops in use were already spare flops in their chains. Test patterns must be generated from
+release 2.1's netlist, because those flops now load their D from the new logic.
 
 Masks
 -----
 
 The revision cuts the masks of M1 to M6 and V1 to V5. M7, V6 and every base layer are those of
-release 2.0, as the own check of the GDS found in run eco2-1:
+release 2.0, as the own check of the GDS found in run eco2-2:
 
-=====  ===============================  =================================
+=====  ===============================  ===================================
 layer  shapes that differ from 2.0      area of the difference
-=====  ===============================  =================================
-M1     52                               0.010 um2 (vias' bottom enclosures)
-M2     444                              3.316 um2
-M3     509                              11.247 um2
-M4     176                              6.776 um2
-M5     44                               1.829 um2
-M6     19                               6.327 um2
-V1     165                              0.053 um2
-V2     776                              0.251 um2
-V3     317                              0.137 um2
-V4     49                               0.028 um2
-V5     39                               0.030 um2
-=====  ===============================  =================================
+=====  ===============================  ===================================
+M1     64                               0.012 um2 (vias' bottom enclosures)
+M2     448                              3.409 um2
+M3     525                              11.264 um2
+M4     189                              7.199 um2
+M5     56                               1.903 um2
+M6     25                               6.606 um2
+V1     181                              0.059 um2
+V2     791                              0.256 um2
+V3     329                              0.142 um2
+V4     61                               0.035 um2
+V5     51                               0.039 um2
+=====  ===============================  ===================================
 
 The M1 difference lies at the pins of the spare cells in use and of the cells whose nets were
-routed again, between (63.2, 5.2) and (142.0, 91.8) um. Each piece is the 18 by 11 nm part of a
+routed again, between (63.2, 2.3) and (142.0, 91.8) um. Each piece is the 18 by 11 nm part of a
 V1 via's bottom enclosure that lies outside the M1 pin, so a revision that must keep M1 would need
 the router to land every V1 inside its pin.
 
 Spare cells used and left
 -------------------------
 
-The change uses 13 of the 770 spare gates and flops, in 5 of the 77 clusters:
+The change uses 14 of the 770 spare gates and flops, in 5 of the 77 clusters:
 
 ===========  ================  ===========================================  ====================
 cluster      place (um)        cells in use                                 left in the cluster
@@ -590,17 +601,17 @@ spare_c5_r4  (102.1, 81.0)     NOR2 and NAND2 of the control write          INV,
 spare_c5_r1  (103.1, 37.0)     BUFx2, repeater of the control write         every other cell
 spare_c4_r0  (90.6, 5.7)       2 flops (enables), INV, NOR2, AOI22          NAND2, BUF, OAI22,
                                                                             XOR2, AO22
-spare_c5_r0  (105.9, 5.1)      NOR2 and AOI22 of the second enable          INV, BUF, NAND2,
-                                                                            OAI22, XOR2, AO22,
-                                                                            2 flops
+spare_c5_r0  (105.9, 5.1)      NOR2 and AOI22 of the second enable, flop0   INV, BUF, NAND2,
+                               as the copy of beat_q[0]                     OAI22, XOR2, AO22,
+                                                                            flop1
 spare_c6_r0  (115.0, 5.4)      INV, AO22 and OAI22 of the kernel select     NAND2, NOR2, BUF,
                                                                             AOI22, XOR2, 2 flops
 ===========  ================  ===========================================  ====================
 
 runs/x8-eco2-route.png marks them on the routed block. The other 72 clusters are untouched, with
 their inputs on their tie nets and do-not-touch set, and the floorplan check holds them to that.
-The south band between x = 90 and 120 um has now used both flops of spare_c4_r0 and most gates of
+The south band between x = 90 and 120 um has now used three of its six flops and most gates of
 three clusters, so a later change near the parser's payload bits or the cost unit should draw from
-spare_c3_r0, spare_c7_r0 or the clusters of row 1. The longest new net is the control write from
-spare_c5_r4 to the enable register, 50.1 um to the repeater and 45.0 um beyond it.
-
+spare_c3_r0, spare_c7_r0 or the clusters of row 1. beat_q[0] and other registers at 24 sinks can
+take no new load, so such a change needs a copy flop as here. The longest new net is the control
+write from spare_c5_r4 to the enable register, 50.1 um to the repeater and 45.1 um beyond it.

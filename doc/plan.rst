@@ -752,12 +752,15 @@ The edit (eco/eco2/edit.tcl) runs on release 2.0's final database. It finds its 
 - the configuration write as the input of the offset store's write-enable driver that is neither
   target bit,
 - target_q, the payload bits of the beat register and inv_second_q by register name, each on the
-  copy nearest the new logic that still has room under the fanout limit of 24,
+  copy nearest the new logic whose sinks, counted through buffers and inverters, stay within the
+  fanout limit of 24 with the new loads. beat_q[0] has no clone and already drives 24 sinks, so
+  a spare flop becomes its copy: it loads beat_q[0]'s own next state on the same clock, so it
+  always holds the same value, and the new logic reads it instead,
 - the flag register's load term as the NAND2 into the OA21 that drives the D of eligible_q, which
   the script checks to be NAND(~eligible_s3_q, context_load).
 
 Each group of gates then takes the cluster with the free roles that lies nearest to the pins that
-the group joins. Run eco2-1 used 13 spare cells in 5 clusters. The place is that of the
+the group joins. Run eco2-2 used 14 spare cells in 5 clusters. The place is that of the
 cluster's tie cell in um, and the nets are named as in the database.
 
 ===========  ============  ========  =========================================  ====================================
@@ -773,6 +776,7 @@ spare_c4_r0                SDFHx1    flop0, enable of kernel 1                  
 spare_c4_r0                SDFHx1    flop1, enable of kernel 2                  spare_c4_r0_flop1_qn
 spare_c5_r0  106.0, 5.3    NOR2x1    hold = NOR(control_write, reset)           parser/eco2_enable_hold
 spare_c5_r0                AOI22x1   D of flop1 from payload bit 1              parser/eco2_enable_d[1]
+spare_c5_r0                SDFHx1    flop0, copy of beat_q[0] (payload bit 0)   spare_c5_r0_flop0_qn
 spare_c6_r0  115.1, 5.5    INVx2     ~inv_second_q                              core/cost/eco2_inv_first
 spare_c6_r0                AO22x1    inv_second_q ? ~enable[1] : ~enable[0]     core/cost/eco2_pass_disabled
 spare_c6_r0                OAI22x1   (eligible_s3_q & enabled) | ~context_load  core/cost/eco2_flag_term
@@ -780,7 +784,7 @@ spare_c6_r0                OAI22x1   (eligible_s3_q & enabled) | ~context_load  
 
 The spare flops have no reset pin, so reset is taken in front of D. Each AOI22 gives
 D = ~(load & ~payload | hold & ~enable), with the payload bit taken inverted from the beat
-register's QN and the enable from the flop's own QN. D is 1 in reset, the payload bit on a
+register's QN (bit 0 from its copy) and the enable from the flop's own QN. D is 1 in reset, the payload bit on a
 control write and the held value otherwise. The flops are already on the ungated clock and in
 their chains, so each takes only D off the tie net, and the clock tree and the chain order stay.
 
@@ -791,25 +795,25 @@ cluster's INVx2 on one select.
 
 A new load more than 80 um from its net's driver and from every start pin of its net is reached
 through a spare buffer from the cluster nearest the middle of the span, so that no x1 gate drives
-such a wire alone. In eco2-1 only control_write_n needed one. It runs 86.8 um (x plus y) from
+such a wire alone. In eco2-2 only control_write_n needed one. It runs 86.8 um (x plus y) from
 the decode cluster north of the band to the enable cluster in the south band.
 
-No cell was added, moved, resized or removed. 29 nets are routed: the 11 new gate outputs and 18
+No cell was added, moved, resized or removed. 30 nets are routed: the 11 new gate outputs and 19
 start nets whose pins change. These are the inverted outputs of the two target_q copies, a copy of
-cfg_write, the inverted payload bits 0 and 1, two copies of reset, inv_second_q, the inverted
-eligible_s3_q, context_load, the old NAND's output, the QN nets of the two flops and the tie nets
-of the five clusters. They are routed as in release 1.1, in a scratch design in which every other
-net is special wiring, and spliced back. A comparison of the DEFs of eco2-1 shows that every other
-net keeps its wires. The goal nets_rerouted is at most 35, which allows 3 more held nets for pin
+cfg_write, beat_q[0]'s next state, the inverted payload bit 1, two copies of reset, inv_second_q,
+the inverted eligible_s3_q, context_load, the old NAND's output, the QN nets of the three flops
+and the tie nets of the five clusters. They are routed as in release 1.1, in a scratch design in which every other
+net is special wiring, and spliced back. A comparison of the DEFs of eco2-2 shows that every other
+net keeps its wires. The goal nets_rerouted is at most 36, which allows 3 more held nets for pin
 access in each of two route attempts.
 
-Timing on extracted parasitics after the edit (run eco2-1):
+Timing on extracted parasitics after the edit (run eco2-2):
 
 ============================  ===========  ==========
 paths                         setup, SS    hold, FF
 ============================  ===========  ==========
 whole block                   +32.8 ps     +5.7 ps
-through the spare cells used  +149.8 ps    +30.1 ps
+through the spare cells used  +147.5 ps    +25.1 ps
 ============================  ===========  ==========
 
 The whole-block figures are release 2.0's, so the worst paths of the block are not on the new
@@ -822,7 +826,7 @@ Sign-off and build
   limits are lfnst_x8's, die area included.
 - Its [frozen] table starts from release 2.0's final database and keeps ports, pins, pin order,
   outline, base layers and the clock tree. Its own goals hold cells added, removed, moved and
-  resized at 0 and bound nets_rerouted at 35.
+  resized at 0 and bound nets_rerouted at 36.
 - files.synth is the synthesized patched netlist. Our own checks run on the ECO's database as on
   lfnst_x8, and the spare-cell check reads the list of cells that the edit took into use and holds
   the others to their ties.

@@ -1,5 +1,5 @@
 =======================================
-Release 2.1 ECO: runs eco2-1 and eco2-2
+Release 2.1 ECO: runs eco2-1 to eco2-3
 =======================================
 
 Release 2.1 (level lfnst_x8_eco2) adds the kernel enables to release 2.0's routed lfnst_x8 as a
@@ -7,11 +7,17 @@ metal-only change. The function is the patch set in eco/eco2 (RTL, model and cas
 layout change is the stage set of eco/eco2/layout.mk on lfnst_x8's final database: edit, route of
 the changed nets, finish with extraction, GDS and views.
 
-- eco2-1 ran the stages in the development checkout (commit a6666a6 with its build of release 2.0)
-  on 8 threads, and one sign-off of lfnst_x8_eco2.
-- eco2-2 is the closing run: one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` of commit a6666a6
+- eco2-1 ran the stages of commit a6666a6 in the development checkout on 8 threads, on its build of
+  release 2.0, with one sign-off of lfnst_x8_eco2. Its own clone check failed on beat_q[0].
+- eco2-2 ran the fixed stages of commit a9af38a the same way, and every own check of
+  lfnst_x8_eco2.
+- eco2-3 is the closing run: one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` of commit 09dd659
   from a clean checkout beside the specification's lock, with build/ empty, which rebuilt and
   signed off all four levels.
+
+Two earlier closing runs were stopped by hand: one of a6666a6 after 19 minutes, once eco2-1's clone
+check had failed, and one of a9af38a after 27 minutes, because that commit still held eco2-1's
+Liberty views, which its rebuilt check would have failed.
 
 The edit
 ========
@@ -21,76 +27,86 @@ feeds the offset store's write enable, the payload bits of the beat register, th
 sequencer's inv_second_q, and the flag register's load term (an OA21 whose B input is
 NAND(~eligible_s3_q, context_load)). It takes each gate from the spare cluster nearest the pins
 that it joins, clears do-not-touch on the cell and its cluster's tie net, and moves only the pins
-that it uses off the tie. The first placement estimate put the reset input on a copy of reset
-whose wire already spans 120 um, and that net then broke the 320 ps slew limit at the beat
-register's load copies (330 ps), so copies whose pins span more than 100 um come last. A new load
-more than 80 um from its net's driver or start pins is reached through a spare buffer, which the
-control write needed (86.8 um).
+that it uses off the tie. A new load more than 80 um from its net's driver or start pins is
+reached through a spare buffer, which the control write needed (86.8 um).
 
-``make eco2-report`` on eco2-1::
+Two causes were found and fixed while the edit was written:
 
-   REPORT 13 of 770 spare cells in use, in 5 clusters
+- The first placement estimate put the reset input on a copy of reset whose pins span 120 um, and
+  that net then broke the 320 ps slew limit at the beat register's load copies (330 ps). Copies
+  whose pins span more than 100 um now come last.
+- In eco2-1 the clone check failed: ``parser/beat_q[0]$_DFFE_PP_ drives 25 sinks, over the
+  specification's 24``. beat_q[0] has no clone and drove 24 sinks through buffers and inverters in
+  release 2.0, so the new AOI22 made 25. A register's copy now serves only if its sinks stay within
+  24 with the new loads, and a payload bit whose register has no such copy is read from a spare
+  flop that loads the register's own next state (spare_c5_r0_flop0 for beat_q[0]). target_q,
+  beat_q[1], inv_second_q and eligible_s3_q had room.
+
+``make eco2-report`` on eco2-2::
+
+   REPORT 14 of 770 spare cells in use, in 5 clusters
    REPORT cluster spare_c4_r0 at (90.6, 5.7): aoi, flop0, flop1, inv, nor
-   REPORT cluster spare_c5_r0 at (105.9, 5.1): aoi, nor
+   REPORT cluster spare_c5_r0 at (105.9, 5.1): aoi, flop0, nor
    REPORT cluster spare_c5_r1 at (103.1, 37.0): buf
    REPORT cluster spare_c5_r4 at (102.1, 81.0): nand, nor
    REPORT cluster spare_c6_r0 at (115.0, 5.4): inv, mux, oai
-   REPORT 29 nets routed again, 11 of them new
+   REPORT 30 nets routed again, 11 of them new
    REPORT longest new net parser/eco2_control_write_n: 50.1 um, driven by spare_c5_r4_nand
-   REPORT repeater spare_c5_r1_buf drives parser/eco2_control_write_n_eco2_far (45.0 um) from parser/eco2_control_write_n
+   REPORT repeater spare_c5_r1_buf drives parser/eco2_control_write_n_eco2_far (45.1 um) from parser/eco2_control_write_n
 
-The 18 start nets routed again are the two target_q outputs (50.2 and 49.2 um), the cfg_write copy
-net10216 (90.3 um), the payload bits beat_q[0] and beat_q[1] (4.9 and 90.9 um), the reset copies
-net11730 and net11731 (120.4 and 131.1 um), inv_second_q (160.2 um), ~eligible_s3_q (44.7 um),
-context_load (30.8 um), the flag NAND's output, which lost its only load and its wire, the QN
-nets of the two enable flops (27.0 and 26.7 um) and the tie nets of the 5 clusters.
+The 19 start nets routed again are the two target_q outputs (50.6 and 49.0 um), the cfg_write copy
+net10216 (90.3 um), beat_q[0]'s next state (20.8 um), beat_q[1]'s output (90.9 um), the reset
+copies net11730 and net11731 (120.2 and 131.1 um), inv_second_q (161.0 um), ~eligible_s3_q (45.0
+um), context_load (30.9 um), the flag NAND's output, which lost its only load and its wire, the QN
+nets of the three flops (27.6, 25.9 and 18.2 um) and the tie nets of the 5 clusters.
 
 The route
 =========
 
 The route is release 1.1's: a scratch design in which every other net is special wiring, the
 router on the changed nets, and a splice of their wires into the edited database
-(eco/eco1/route.sh). It needed one round and one attempt::
+(eco/eco1/route.sh). In eco2-2 it needed one round and one attempt::
 
-   HOLD: 77851 nets held as special wiring (3038455 shapes), 96 without wires, 29 changed and 0 with M1 or M2 over a new cell left to route, 0 of 0 keep-outs on held nets
+   HOLD: 77850 nets held as special wiring (3038466 shapes), 96 without wires, 30 changed and 0 with M1 or M2 over a new cell left to route, 0 of 0 keep-outs on held nets
    ECO1 route: 0 markers left
-   SPLICE: wires of 28 of 29 changed nets copied into build/eco2/flow/routed_1.odb
-   PATCH: 15 patches on 6 routed nets for 10 new corner-spacing markers, 0 without a patch
+   SPLICE: wires of 29 of 30 changed nets copied into build/eco2/flow/routed_1.odb
+   PATCH: 22 patches on 8 routed nets for 14 new corner-spacing markers, 0 without a patch
    KEEPOUTS: 0 new markers (none), 0 keep-outs added, 0 held nets released on M2, 0 nets to route in the next round, 0 new markers without a keep-out, 0 of one net alone
 
-No pin lacked an access point (DRT-1231), and the 10 wire ends left at corner spacing to held
+No pin lacked an access point (DRT-1231), and the 14 wire ends left at corner spacing to held
 wires were lengthened by the splice's patch step, as in release 1.1. The comparison of the DEFs
 after the finish stage::
 
    WIRES 77965 nets at the start, 77976 after the ECO, 11 new
-   WIRES 18 start nets have other wires, 29 nets were routed by the ECO
+   WIRES 19 start nets have other wires, 30 nets were routed by the ECO
    WIRES PASS: every net that the ECO did not route keeps its wires
 
-Stage minutes of eco2-1 (build/eco2/flow/reports/minutes.txt): edit 1, route 11, finish 4, GDS
-under 1, views 3.
+Stage minutes of eco2-2 (build/eco2/flow/reports/minutes.txt): edit 1, route 11, finish 4, GDS
+under 1, views 4.
 
 Timing
 ======
 
-The finish stage on extracted wires::
+The finish stage of eco2-2 on extracted wires::
 
    ECO2 finish on extracted wires: setup 32.8 ps, hold 5.7 ps, 0 slew and 0 capacitance misses
-   ECO2 finish: worst setup through the spare cells at ss 149.8 ps
-   ECO2 finish: worst hold through the spare cells at ff 30.1 ps
+   ECO2 finish: worst setup through the spare cells at ss 147.5 ps
+   ECO2 finish: worst hold through the spare cells at ff 25.1 ps
 
 The worst new setup path runs from the reset synchronizer through the cfg_write buffers, the
-control decode, the repeater and the load NOR into the enable flop of kernel 2.
+control decode, the repeater and the load NOR into an enable flop. In eco2-1, without the copy
+flop, the same figures were +149.8 ps and +30.1 ps.
 
 Masks
 =====
 
-``make eco2-check-masks`` against release 2.0's GDS::
+``make eco2-check-masks`` against release 2.0's GDS, in eco2-2::
 
    MASKS changed: M1, M2, V1, V2, M3, V3, M4, V4, M5, V5, M6
    MASKS M1: differs
    MASKS PASS: no base layer differs
 
-M1 differs in 52 shapes of 0.010 um2 in all, each 18 by 11 nm, at the pins of the spare cells in
+M1 differs in 64 shapes of 0.012 um2 in all, each 18 by 11 nm, at the pins of the spare cells in
 use and of cells on the rerouted nets. They are the parts of V1 vias' bottom enclosures that lie
 outside the M1 pins, so a via added or removed at a pin changes M1. The integration notes were
 corrected to say so. ``make eco2-check-abstract``::
@@ -100,6 +116,10 @@ corrected to say so. ``make eco2-check-abstract``::
 Both checks were seen failing on a bad input: a gate rectangle drawn into the GDS
 (``MASKS FAIL: base layers differ: Gate drawing``) and a LEF pin moved by 1.08 um
 (``ABSTRACT FAIL``), which are fault entries base_layer_changed and abstract_changed.
+
+The Liberty views change in one port: cand_data[0]'s setup requirement grows by 29.3 ps at SS
+(-131.5 to -102.2 ps, rise), since the bit now also reaches the copy flop, and no other arc moves
+by more than 0.33 ps.
 
 Function on release 2.0
 =======================
@@ -114,9 +134,9 @@ Sign-off of eco2-1
 
 The sign-off of lfnst_x8_eco2 in eco2-1 was started by a ``make -n signoff`` that ran its
 recursive makes for real, since recipe lines that name $(MAKE) run under -n. The inner makes
-inherited -n, so every make inside it only printed its commands: the stages found nothing to
-build, and the sign-off read eco2-1's layout as built before. Every group passed but three that
-could not pass in that run:
+inherited -n, so every make inside it only printed its commands, and the sign-off read eco2-1's
+layout as its stages had built it before. Every group passed but three that could not pass in
+that run:
 
 - rebuilt: views/x8_eco2 was written after the run had started,
 - record: runs/signoff.csv had no row for the new level,
@@ -134,8 +154,10 @@ Its other lines::
    PASS  lvs          7 of 7 items passed, 449 s
 
 The goals were cells added, removed, moved and resized 0 (at most 0) and nets_rerouted 29 (at
-most 35). Equivalence proved 10,601 of 10,601 registers against the patched synthesis and 10,557
-of 10,557 against the RTL.
+most 35 then). Equivalence proved 10,601 of 10,601 registers against the patched synthesis and
+10,557 of 10,557 against the RTL. eco2-2 ran no sign-off of its own; its own checks all passed:
+CHECK ROUTED (with 14 spare cells in use), VT MIX, STAGE BALANCE, CLONES, PORT CLOCKS, VIEWS,
+SCAN, MASKS, ABSTRACT and the report, beside XPROP and SHORT TEST on the patched RTL.
 
 Before and after
 ================
