@@ -56,6 +56,7 @@ eco1-11   diagonal ends patched            signoff  +47.3      0           +6.8 
 x8-1      lfnst_x8 first full pass, PASS   signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
 rel-2.0   release 2.0, three levels, PASS  signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
 eco2-1    release 2.1 metal-only ECO       signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
+eco2-3    closing run, stopped             signoff  --         --          --         --        --   --
 ========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
@@ -86,6 +87,11 @@ minutes (runs/release-2.0.rst). Its row gives lfnst_x8, whose views and reports 
 eco2-1 is release 2.1's metal-only ECO on release 2.0's final database in the working checkout on
 8 threads (commit a6666a6), with one sign-off of lfnst_x8_eco2 that passed every group but three
 that could not pass there (runs/x8-eco2.rst). The ECO adds no cell, so its area is release 2.0's.
+
+eco2-3 is the closing run of release 2.1 on commit 49b67f1, stopped after about 350 minutes with
+lfnst_x8 signed off (SIGNOFF PASS, 30 groups) and no verdict yet for the other three levels; its
+routing steps took about twice release 2.0's minutes (runs/x8-eco2.rst). Its figures are not in
+the table, as no level of release 2.1 was signed off in it.
 
 place-1 to place-7 were made on the RTL of commit b443089, and place-7 is the flow of commit
 4983e0a. place-8 is the flow of commit 913d05b, route-1 that of commit 9189480, and place-9 the

@@ -11,13 +11,67 @@ the changed nets, finish with extraction, GDS and views.
   release 2.0, with one sign-off of lfnst_x8_eco2. Its own clone check failed on beat_q[0].
 - eco2-2 ran the fixed stages of commit a9af38a the same way, and every own check of
   lfnst_x8_eco2.
-- eco2-3 is the closing run: one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` of commit 09dd659
-  from a clean checkout beside the specification's lock, with build/ empty, which rebuilt and
-  signed off all four levels.
+- eco2-3 is the fifth attempt at the closing run: one ``make signoff THREADS=8
+  SIGNOFF_ARGS=--record`` of commit 49b67f1 from a clean checkout beside the specification's lock,
+  with build/ empty, meant to rebuild and sign off all four levels. It did not finish (section
+  Closing run attempts), so release 2.1 has no closing run yet and lfnst_x8_eco2 is not signed
+  off.
 
-Two earlier closing runs were stopped by hand: one of a6666a6 after 19 minutes, once eco2-1's clone
-check had failed, and one of a9af38a after 27 minutes, because that commit still held eco2-1's
-Liberty views, which its rebuilt check would have failed.
+Closing run attempts
+====================
+
+No attempt has reached the end of the call:
+
+==========  ==========  =================================================================
+commit      stopped     reason
+==========  ==========  =================================================================
+a6666a6     19 min      stopped by hand once eco2-1's clone check had failed
+a9af38a     27 min      stopped by hand: the commit still held eco2-1's Liberty views,
+                        which its rebuilt check would have failed
+09dd659     not noted   ended with its session at about 06:15 UTC, 2026-12-23
+49b67f1     about 350   eco2-3, stopped at the end of its session's landing window, in
+            min         lfnst's sign-off and release 2.1's stages
+49b67f1     about 130   the session ended; lfnst_x8's detailed route had ended and release
+            min         1.0's was running
+==========  ==========  =================================================================
+
+The fourth row ran first (2026-12-23, started 06:21 UTC, killed by the session's end at about
+08:30), eco2-3 second (2026-12-24, started 08:43 UTC). eco2-3 gave these lines (build/x8_stages.log and the call's log)::
+
+   SIGNOFF release 1.0 stages: 313 min
+   SIGNOFF lfnst_x8 stages: 259 min, exit 0
+   SIGNOFF PASS lfnst_x8: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF lfnst_x8 beside the release 2.1 stages: 45 min
+
+lfnst_x8 passed every group that applies, faults 19 of 19 included; with --record, its record
+group writes rows rather than comparing them. No line of lfnst, lfnst_eco1 or lfnst_x8_eco2 had
+come when the call was stopped, so none of their verdicts is known from this run, and
+runs/signoff.csv still has no row for lfnst_x8_eco2.
+
+The call ran slower than release 2.0's release run on the same thread count: release 1.0's stages
+313 minutes against 143, lfnst_x8's 259 against 119. Each routing step took about twice as long:
+
+==========================================  ==============  ====================================
+step (eco2-3)                               elapsed         release 2.0's release run
+==========================================  ==============  ====================================
+release 1.0 detailed route                  72 min (8 h 54  --
+                                            CPU)
+lfnst_x8 detailed route, routing alone      82 min (10 h 9  39 min (71 with 32 waiting for the
+                                            CPU)            route lock)
+release 1.0 ECO route, two attempts         40 and 60 min   19 and 25 min
+==========================================  ==============  ====================================
+
+The CPU time grew with the elapsed time, so a slower core or contention for memory bandwidth is
+the likely cause; the run does not show which, and the work per step was not compared with
+release 2.0's logs, which were not kept. The peak memory of the call was 42.7 GB at 13:16 UTC,
+with release 1.0's second ECO route, lfnst_x8's sign-off and release 2.1's stages side by side,
+against 47 GB on the machine.
+
+What this means for release 2.1: at these speeds the whole call runs well over the five hours
+that the release asks for, and longer than a session's six-hour landing window, so a closing run
+started at a session's first minute cannot land. This stays open; the remedy (more of the
+sign-offs and own checks beside the stages, and a check of the host's speed at the start of the
+call) is not built.
 
 The edit
 ========
