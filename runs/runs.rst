@@ -89,7 +89,8 @@ eco2-1 is release 2.1's metal-only ECO on release 2.0's final database in the wo
 that could not pass there (runs/x8-eco2.rst). The ECO adds no cell, so its area is release 2.0's.
 
 eco2-3 is the closing run of release 2.1 on commit 49b67f1, stopped after about 350 minutes with
-lfnst_x8 signed off (SIGNOFF PASS, 30 groups) and no verdict yet for the other three levels; its
+lfnst_x8 and lfnst signed off (SIGNOFF PASS, 30 groups each) and no verdict for lfnst_eco1 or
+lfnst_x8_eco2; its
 routing steps took about twice release 2.0's minutes (runs/x8-eco2.rst). Its figures are not in
 the table, as no level of release 2.1 was signed off in it.
 

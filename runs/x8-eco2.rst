@@ -30,7 +30,7 @@ a9af38a     27 min      stopped by hand: the commit still held eco2-1's Liberty 
                         which its rebuilt check would have failed
 09dd659     not noted   ended with its session at about 06:15 UTC, 2026-12-23
 49b67f1     about 350   eco2-3, stopped at the end of its session's landing window, in
-            min         lfnst's sign-off and release 2.1's stages
+            min         lfnst_x8_eco2's sign-off
 49b67f1     about 130   the session ended; lfnst_x8's detailed route had ended and release
             min         1.0's was running
 ==========  ==========  =================================================================
@@ -42,11 +42,17 @@ The fourth row ran first (2026-12-23, started 06:21 UTC, killed by the session's
    SIGNOFF lfnst_x8 stages: 259 min, exit 0
    SIGNOFF PASS lfnst_x8: 30 passed; not applicable: frozen, antenna, levels, record
    SIGNOFF lfnst_x8 beside the release 2.1 stages: 45 min
+   SIGNOFF release 2.1 stages: 75 min, exit 0
+   SIGNOFF PASS lfnst: 30 passed; not applicable: frozen, antenna, levels, record
 
-lfnst_x8 passed every group that applies, faults 19 of 19 included; with --record, its record
-group writes rows rather than comparing them. No line of lfnst, lfnst_eco1 or lfnst_x8_eco2 had
-come when the call was stopped, so none of their verdicts is known from this run, and
-runs/signoff.csv still has no row for lfnst_x8_eco2.
+The ECO stage minutes of eco2-3 (build/eco2/flow/reports/minutes.txt): edit 3, route 60 (of which
+most waited for the route lock, which release 1.0's ECO route held until about 13:45 UTC), final 6,
+GDS 1, views 6.
+
+lfnst_x8 and lfnst passed every group that applies, faults included; with --record, the record
+group writes rows rather than comparing them. lfnst_x8_eco2's sign-off was running and lfnst_eco1's
+stages had not started when the call was stopped, so those two verdicts are not known from this
+run, and runs/signoff.csv still has no row for lfnst_x8_eco2.
 
 The call ran slower than release 2.0's release run on the same thread count: release 1.0's stages
 313 minutes against 143, lfnst_x8's 259 against 119. Each routing step took about twice as long:
