@@ -71,7 +71,8 @@ and their whole sign-off runs (runs/runs.rst).
        header had no defined outcome.
      - medium
      - First-header marker. After reset or a beat out of sequence the parser drops beats until H0
-       or a configuration header. The core reloads a target cut short by reset.
+       or a configuration header. The core sends again the candidates and configuration packets
+       that the reset dropped (the Sintra-LFNST integration notes, section Reset).
      - bench runs reset and stray, pass
    * - DR-8
      - A short candidate behind a long one needed three dequantized-value banks at once, and level

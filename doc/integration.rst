@@ -146,10 +146,11 @@ section Reset, gives the outcome in every state.
 
 When the core resets this block alone, the block drops every candidate it holds and every result
 it has not finished sending, and keeps its kernels, rate table and offsets. The core must then
-discard any result it has received with fewer than eight beats, send again every candidate whose
-result has not arrived, and send again from its header any configuration packet that was cut
-short. A candidate being sent when the reset landed is sent again from H0. The block has no state
-that the core must restore beyond that.
+discard any result it has received with fewer than eight beats. It sends again, in their original
+order, every candidate whose result has not arrived and every configuration packet sent after the
+first of them, and it sends again from its header any packet that was cut short or had a beat
+transferred after rst_n fell. A candidate being sent when the reset landed is sent again from H0.
+The block has no state that the core must restore beyond that.
 
 Scan
 ====

@@ -52,8 +52,9 @@ holds that beat until the arrays are ready, which keeps the latency bound for ev
 
 Only the result slots can hold a beat for longer than the passes take, and they hold only a
 candidate's last coefficient beat or the one before it. Whatever res_ready does, every other beat
-waits at most four long passes for cand_ready (768 cycles at four lanes). The longest such wait
-in the bench is 585 cycles, a configuration header behind a long candidate.
+waits at most four long passes for cand_ready (768 cycles at four lanes), except a beat offered in
+place of a held coefficient beat, which is held with it. The longest such wait in the bench is 585
+cycles, a configuration header behind a long candidate.
 
 res_valid does not depend on res_ready. Once res_valid is 1, res_valid and res_data hold until the
 beat is transferred, and only a reset ends a beat without a transfer. res_data has no meaning while
@@ -150,9 +151,10 @@ rounding offsets  16 entries of 9 bits        position i holds f_i
 ================  ==========================  ============================================
 
 A configuration header waits in state CFG_WAIT, with cand_ready at 0, until every candidate handed
-over before it has finished its inverse passes. Those candidates use the old contents, and every
-candidate whose H0 follows the packet uses the new ones. The wait does not depend on res_ready,
-because every handed-over candidate already holds a result slot.
+over before it has finished its inverse passes. The wait ends at most three cycles after those
+passes end. Those candidates use the old contents, and every candidate whose H0 follows the packet
+uses the new ones. The wait does not depend on res_ready, because every handed-over candidate
+already holds a result slot.
 
 Parser
 ======
@@ -196,14 +198,14 @@ All values are signed 16-bit. Levels lie in -32767 to 32767. For index 0 the pay
 are 0 in all eight beats. For a short candidate the payload of beats 4 to 7 is 0 (z_16 to z_47).
 With the eight-output flag the payload of beat 1 is 0.
 
-=======  ==========  =============  ===============
-bits     beat 0      beat 1         beat b, 2 to 7
-=======  ==========  =============  ===============
-130:128  0           1              b
-136:131  cost 5:0    cost 11:6      cost 6b+5:6b
-142:137  tag         0000, index    0
-143      0           0              0
-=======  ==========  =============  ===============
+=======  ==========  ===============================  ===============
+bits     beat 0      beat 1                           beat b, 2 to 7
+=======  ==========  ===============================  ===============
+130:128  0           1                                b
+136:131  cost 5:0    cost 11:6                        cost 6b+5:6b
+142:137  tag         index in 138:137, 142:139 zero   0
+143      0           0                                0
+=======  ==========  ===============================  ===============
 
 The cost is the chosen index's cost, C_off for index 0, and the index is 0 (off), 1 or 2.
 
@@ -235,12 +237,15 @@ interval, long candidates         192             384
 interval, short candidates        64              128
 latency bound                     320             608
 latency, short candidate          117             213
+latency, short, read retried      118             214
 ================================  ==============  ===============
 
 The interval is the mean number of cycles between accepted candidates of a sustained stream of
 candidates of one length, with res_ready high and the core sending every beat as soon as cand_ready allows.
+A stream that mixes both lengths is accepted at a mean interval no longer than the long one.
 Latency runs from the edge that transfers a candidate's last coefficient beat to the edge that
-transfers its first result beat, with res_ready high. It holds for every candidate, long or short.
+transfers its first result beat, with res_ready high from that first edge on. It holds for every
+candidate, long or short.
 
 A short candidate's latency follows from the schedule. Its last beat is taken only when its forward
 pass can start within four cycles, and its three passes of 16 * P cycles, the delay Q and the tail
@@ -249,8 +254,11 @@ long candidate's. A short candidate alone therefore waits at most 4 + 96 + 9 + 8
 eight lanes and 4 + 192 + 11 + 6 = 213 at four, 116 or 212 when it starts on the third cycle.
 Behind a long candidate the same figure holds, because the start promise holds back the last beat
 until the long candidate's inverse pass has at most one short pass plus the look-ahead left. The
-long candidate's passes then delay the acceptance of the short one, not its result. These figures
-serve verification. The requirement is the latency bound.
+long candidate's passes then delay the acceptance of the short one, not its result. When a
+result-buffer write of the next candidate meets the formatter's first read, the read retries in the
+next cycle (section Where requests meet), and the short candidate takes one cycle more, 118 at
+eight lanes and 214 at four. These figures serve verification. The requirement is the latency
+bound.
 
 Where requests meet
 ===================
@@ -306,7 +314,8 @@ Verification defines.
      - The formatter has read at most two beats ahead and reads no further. Candidates already
        handed over finish their passes and write their results. The next candidate's last
        coefficient beat, or the one before it, is held until the oldest result's last beat is
-       transferred. Other beats and configuration packets are still taken.
+       transferred. Other beats and configuration packets are still taken, except in the place of
+       the held beat.
      - slot-count check, stall checks and held-beat check in backpressure,ready=stall and
        config,ready=stall,seed=4
    * - result stream
@@ -340,9 +349,11 @@ Reset
 
 rst_n is asynchronous. It passes a two-flop synchronizer, so the engine enters reset two or three
 rising edges of clk after rst_n falls. From then on cand_ready and res_valid are 0. Beats
-transferred before that are traffic in flight, which the reset drops. After rst_n rises, the first
-beat can be transferred no earlier than the fourth rising edge, and it is parsed from IDLE like any
-other. The clock must run while rst_n is low, and rst_n must stay low for at least four cycles.
+transferred after rst_n falls and before the engine enters reset are traffic in flight, which the
+reset may drop. A configuration data beat transferred before rst_n falls is written, unless its
+packet still waits in CFG_WAIT. cand_ready rises at the third or fourth rising edge after rst_n
+rises, so the first beat can be transferred at the fourth or fifth, and it is parsed from IDLE like
+any other. The clock must run while rst_n is low, and rst_n must stay low for at least four cycles.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +370,7 @@ other. The clock must run while rst_n is low, and rst_n must stay low for at lea
      - result check in the reset runs, resets after H0, after H1 and among coefficients with
        the core resuming the packet
    * - CFG_WAIT
-     - The packet is dropped before any write.
+     - The packet is dropped before any write, and the core sends it again.
      - result check in the reset runs, rate packet waiting behind two candidates and no reload
    * - CFG_DATA
      - Writes already made stay. The rest of the packet is lost, and so is a kernel word whose
@@ -476,10 +487,11 @@ Short candidates
 ----------------
 
 The bench holds short candidates to the latency bound only. A directed test of its own
-(tests/short) holds them to the figures of section Timing at the ports, on the RTL of each
-level: release 1.0 and release 1.1 at four lanes and lfnst_x8 at eight. Its cases come from the
-level's own model, with kernels, rate table and offsets that the case generator draws, and every
-result beat is compared with the model's.
+(tests/short) holds them to the short interval and to the short figure, the latency without a
+retried read (117 cycles at eight lanes, 213 at four), on the RTL of each level: release 1.0 and
+release 1.1 at four lanes and lfnst_x8 at eight. Its cases come from the level's own model, with
+kernels, rate table and offsets that the case generator draws, and every result beat is compared
+with the model's.
 
 ======================  ======================================================================
 run                     traffic and checks
@@ -520,7 +532,8 @@ Sintra-LFNST integration notes, section lfnst_x8.
 Its timing is the eight-lane column of the table in section Timing at the ports. A long candidate
 is accepted every 192 cycles (5.2 M candidates/s at 1.0 GHz), and the first result beat follows a
 candidate's last coefficient beat within 320 cycles. The longest wait for cand_ready of a beat
-other than a candidate's last two coefficient beats is four long passes, which is 384 cycles.
+other than a candidate's last two coefficient beats, or a beat offered in their place, is four
+long passes, which is 384 cycles.
 
 The bench built for lfnst_x8 uses these figures. Its latency check fails above 320 cycles and
 its held-beat check above 384 cycles, and its workload run fails an interval above 192 cycles and

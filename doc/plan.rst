@@ -204,7 +204,8 @@ formatter, including one read lost to a result-buffer write        318         5
 The first result beat is therefore transferred at edge 318 at the latest with res_ready high, two
 cycles inside the bound of 3 * 96 + 32 = 320. At four lanes the start, the passes and Q take 3 +
 384 + 11 + 192 = 590 cycles, and the same tail of 18 cycles meets the bound of 608 with nothing to
-spare. The bench measures 597 cycles at four lanes, so the margin in practice is 11 cycles.
+spare. The bench's workload run measured 597 cycles at four lanes in run route-10, and the same in
+release 2.0's release run.
 
 Each array is busy 2 * N * P cycles per candidate, so long candidates are accepted every 1,536 /
 LANES cycles. That is 192 cycles at eight lanes, or 5.2 M candidates/s at 1.0 GHz, and 384 cycles
@@ -529,8 +530,9 @@ first result beat, planned                   edge 318 at the latest
 latency bound, 3 * 96 + 32                   320 cycles
 interval, long candidates, 1,536 / 8         192 cycles, 5.2 M/s at 1.0 GHz
 interval, short candidates, 512 / 8          64 cycles
-short latency, 4 + 48 * P + Q + 8            117 cycles, alone or behind a long
-                                             candidate
+short latency, 4 + 48 * P + Q + 8            117 cycles, or 118 when a result-buffer
+                                             write of the next candidate meets the
+                                             first read
 ===========================================  ===================================
 
 That count leaves two cycles inside the bound. We therefore add no stage at eight lanes to the
