@@ -136,8 +136,9 @@ eco2-check-abstract:
 	  | tee $(ECO2_CHECKS_DIR)/abstract.log
 
 # SIGN-OFF OF RELEASE 2.1 ALONE
+# The fault entry base_layer_changed compares with release 2.0's GDS.
 .PHONY: eco2-signoff
-eco2-signoff: eco2-src eco2-synth eco2-gds eco2-views
+eco2-signoff: eco2-src eco2-synth x8-gds eco2-gds eco2-views
 	signoff run signoff/lfnst_x8_eco2.toml -j $(X8_THREADS) $(SIGNOFF_ARGS)
 
 # The routed picture of release 2.1 marks the spare cells in use. It is
