@@ -526,8 +526,9 @@ Release 2.1
 Release 2.1 (level lfnst_x8_eco2) is lfnst_x8 with the kernel enables, made as a metal-only change
 of release 2.0's routed block from its spare cells. The register and its rules are in the
 interface's section Kernel enables (release 2.1). The figures below are those of run eco2-2, the
-ECO stages on release 2.0's final database in the development build, with the same scripts as the
-closing run (runs/x8-eco2.rst).
+ECO stages on release 2.0's final database in the development build. Run eco2-4, which rebuilt
+release 2.0 and the ECO from a clean checkout and signed off lfnst_x8_eco2, gave the same views,
+masks and spare cells (runs/x8-eco2.rst).
 
 Control register and reset
 --------------------------

@@ -57,6 +57,7 @@ x8-1      lfnst_x8 first full pass, PASS   signoff  +32.8      0           +5.7 
 rel-2.0   release 2.0, three levels, PASS  signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
 eco2-1    release 2.1 metal-only ECO       signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
 eco2-3    closing run, stopped             signoff  --         --          --         --        --   --
+eco2-4    release 2.1 alone, PASS          signoff  +32.8      0           +5.7       0         0    15,054, 56% (f)
 ========  ===============================  =======  =========  ==========  =========  ========  ===  ===========
 
 (a) At global placement. place-1 did not report functional timing after detailed placement.
@@ -90,9 +91,15 @@ that could not pass there (runs/x8-eco2.rst). The ECO adds no cell, so its area 
 
 eco2-3 is the closing run of release 2.1 on commit 49b67f1, stopped after about 350 minutes with
 lfnst_x8 and lfnst signed off (SIGNOFF PASS, 30 groups each) and no verdict for lfnst_eco1 or
-lfnst_x8_eco2; its
-routing steps took about twice release 2.0's minutes (runs/x8-eco2.rst). Its figures are not in
-the table, as no level of release 2.1 was signed off in it.
+lfnst_x8_eco2. Its routing steps took about twice release 2.0's minutes (runs/x8-eco2.rst). Its
+figures are not in the table, as no level of release 2.1 was signed off in it.
+
+eco2-4 is ``make eco2-signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout with build/
+empty: release 2.0's stages and release 2.1's ECO stages of commit 0384dae, and the sign-off of
+lfnst_x8_eco2 alone. Its first sign-off failed one fault entry for a missing prerequisite of the
+target, and after the fix (commit 8988221) the sign-off on the same build passed with 31 groups,
+as did every own check of lfnst_x8_eco2 (runs/x8-eco2.rst). It is not a closing run, since the
+other three levels were not signed off in it.
 
 place-1 to place-7 were made on the RTL of commit b443089, and place-7 is the flow of commit
 4983e0a. place-8 is the flow of commit 913d05b, route-1 that of commit 9189480, and place-9 the

@@ -51,3 +51,19 @@ lfnst_x8,setup_slack_ns,0.03283
 lfnst_x8,synth_cells,74507
 lfnst_x8,timed_endpoints,54484
 lfnst_x8,wire_length_um,476415
+lfnst_x8_eco2,bench_candidate_interval_cycles,192
+lfnst_x8_eco2,bench_lanes,8
+lfnst_x8_eco2,bench_result_latency_cycles,309
+lfnst_x8_eco2,cell_area_um2,10961.3
+lfnst_x8_eco2,core_area_um2,26868.5
+lfnst_x8_eco2,die_area_um2,28334.2
+lfnst_x8_eco2,excepted_endpoints,4
+lfnst_x8_eco2,exceptions,3
+lfnst_x8_eco2,hold_slack_ns,0.0057
+lfnst_x8_eco2,max_delays_ns,0.5
+lfnst_x8_eco2,period_ns,1
+lfnst_x8_eco2,power_mw,63.2876
+lfnst_x8_eco2,setup_slack_ns,0.032821
+lfnst_x8_eco2,synth_cells,74309
+lfnst_x8_eco2,timed_endpoints,54490
+lfnst_x8_eco2,wire_length_um,476956

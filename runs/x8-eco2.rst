@@ -1,5 +1,5 @@
 =======================================
-Release 2.1 ECO: runs eco2-1 to eco2-3
+Release 2.1 ECO: runs eco2-1 to eco2-4
 =======================================
 
 Release 2.1 (level lfnst_x8_eco2) adds the kernel enables to release 2.0's routed lfnst_x8 as a
@@ -14,8 +14,10 @@ the changed nets, finish with extraction, GDS and views.
 - eco2-3 is the fifth attempt at the closing run: one ``make signoff THREADS=8
   SIGNOFF_ARGS=--record`` of commit 49b67f1 from a clean checkout beside the specification's lock,
   with build/ empty, meant to rebuild and sign off all four levels. It did not finish (section
-  Closing run attempts), so release 2.1 has no closing run yet and lfnst_x8_eco2 is not signed
-  off.
+  Closing run attempts), so release 2.1 has no closing run yet.
+- eco2-4 rebuilt release 2.0 and the ECO stages from a clean checkout with ``make eco2-signoff
+  THREADS=8 SIGNOFF_ARGS=--record`` and signed off lfnst_x8_eco2 alone (SIGNOFF PASS, 31 groups),
+  then ran every own check of lfnst_x8_eco2 (section Sign-off of eco2-4).
 
 Closing run attempts
 ====================
@@ -52,7 +54,7 @@ GDS 1, views 6.
 lfnst_x8 and lfnst passed every group that applies, faults included; with --record, the record
 group writes rows rather than comparing them. lfnst_x8_eco2's sign-off was running and lfnst_eco1's
 stages had not started when the call was stopped, so those two verdicts are not known from this
-run, and runs/signoff.csv still has no row for lfnst_x8_eco2.
+run, and it wrote no row of lfnst_x8_eco2 to runs/signoff.csv (eco2-4 did).
 
 The call ran slower than release 2.0's release run on the same thread count: release 1.0's stages
 313 minutes against 143, lfnst_x8's 259 against 119. Each routing step took about twice as long:
@@ -73,11 +75,17 @@ release 2.0's logs, which were not kept. The peak memory of the call was 42.7 GB
 with release 1.0's second ECO route, lfnst_x8's sign-off and release 2.1's stages side by side,
 against 47 GB on the machine.
 
-What this means for release 2.1: at these speeds the whole call runs well over the five hours
+eco2-4 built the same stage inputs, since the commits after 49b67f1 changed documents only, with
+no other flow run beside it. Its detailed route of lfnst_x8 took 36 minutes and 4 h 26 of CPU,
+against eco2-3's 82 minutes and 10 h 9, and lfnst_x8's stages 72 minutes. The same work thus took
+less than half the CPU time in a later session, so the host's speed varies between sessions, and
+the flow is not the cause.
+
+What this means for release 2.1: at eco2-3's speed the whole call runs well over the five hours
 that the release asks for, and longer than a session's six-hour landing window, so a closing run
-started at a session's first minute cannot land. This stays open; the remedy (more of the
-sign-offs and own checks beside the stages, and a check of the host's speed at the start of the
-call) is not built.
+started at a session's first minute cannot land. At eco2-4's speed it would fit, as release 2.0's
+release run did in 240 minutes. This stays open. The remedy (more of the sign-offs and own checks
+beside the stages, and a check of the host's speed at the start of the call) is not built.
 
 The edit
 ========
@@ -219,11 +227,65 @@ most 35 then). Equivalence proved 10,601 of 10,601 registers against the patched
 CHECK ROUTED (with 14 spare cells in use), VT MIX, STAGE BALANCE, CLONES, PORT CLOCKS, VIEWS,
 SCAN, MASKS, ABSTRACT and the report, beside XPROP and SHORT TEST on the patched RTL.
 
+Sign-off of eco2-4
+==================
+
+eco2-4 started at 22:29 UTC on 2026-12-24 on a clean checkout of commit 0384dae with build/ empty,
+beside CI (18 minutes) and a simulation probe of the interface on 4 threads. lfnst_x8's stages
+reached the final database in 72 minutes, with about 4 of them lost when the clock-tree stage was
+stopped once by hand to add --record to the call. Release 2.1's stages then took 16 minutes
+(build/eco2/flow/reports/minutes.txt): edit 1, route 8, final 3, GDS under 1, views 3. The route
+needed one round and one attempt, as in eco2-2.
+
+The first sign-off failed one fault entry::
+
+   ERROR faults       4 of 5 items passed, 97 s
+           error base_layer_changed: the command fails without the fault: make[1]: *** [eco/eco2/layout.mk:130: eco2-check-masks] Error 1
+   SIGNOFF FAIL lfnst_x8_eco2 (not signed off): 30 passed; failed: faults; not applicable: antenna, levels, record
+
+The mask check reads release 2.0's GDS, build/x8/flow/final.gds, which ``make signoff`` builds for
+lfnst_x8's sign-off but ``make eco2-signoff`` did not build, so the fault's copy of the project had
+none. Commit 8988221 makes x8-gds a prerequisite of eco2-signoff. The target was run again on the
+same build: it wrote release 2.0's GDS, wrote release 2.1's GDS again, kept every other stage, and
+signed off in 21 minutes::
+
+   PASS  frozen       6 of 6 items passed, 261 s
+   PASS  equiv        6 of 6 items passed, 333 s
+   PASS  lvs          7 of 7 items passed, 388 s
+   PASS  faults       5 of 5 items passed, 389 s
+   PASS  gatesim      24 of 24 items passed, 821 s
+   PASS  rtl          6 of 6 items passed, 871 s
+   PASS  drc          3 of 3 items passed, 875 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lfnst_x8_eco2: 31 passed; not applicable: antenna, levels, record
+
+The goals were cells added, removed, moved and resized 0 (at most 0) and nets_rerouted 30 (at
+most 36). The frozen ports, pins, pin order, outline, base layers and clock tree had 0 changes
+each. Equivalence proved 10,601 of 10,601 registers against the patched synthesis and 10,592 of
+10,592 against the RTL. The rebuilt views equal views/x8_eco2, so the views handed off are those
+of this layout. Port-register skew was 27.3 ps at SS in mode func (at most 50), and the worst
+output hold 30.6 ps at FF (res_data[32]). The fault entries enable_at_decision,
+enable_by_final_second and enable_reset_lost were caught by the bench, and base_layer_changed and
+abstract_changed by the mask and abstract checks. runs/signoff.csv holds the 16 recorded figures
+of lfnst_x8_eco2 from this run.
+
+The own checks of lfnst_x8_eco2 then ran one after the other in 17 minutes, and all passed:
+XPROP (6,515 port checks, 0 misses), SHORT TEST (four runs), CHECK ROUTED (14 spare cells in
+use), VT MIX (20.19% SLVT), STAGE BALANCE (22 stages), CLONES (890 copies), CLONE EQUIVALENCE,
+PORT CLOCKS, VIEWS, SCAN (8 chains, 0 mismatches), MASKS, ABSTRACT and the report. The masks, the
+spare cells and the nets routed again are those of eco2-2, line for line.
+
+eco2-4 is not a closing run: lfnst_x8, lfnst and lfnst_eco1 were not signed off in it, and it did
+not use the release bars.
+
 Before and after
 ================
 
-Release 2.0's figures are from sign-off of lfnst_x8 on the same build (equal to the release run
-of release 2.0, whose record they compared with), and release 2.1's from eco2-1's sign-off.
+Release 2.0's figures are from sign-off of lfnst_x8 in the development build (equal to the release
+run of release 2.0, whose record they compared with), and release 2.1's from eco2-4's sign-off and
+own checks.
 
 ==============================  ==================  ==================
 figure                          release 2.0         release 2.1
@@ -238,15 +300,15 @@ TNS, setup and hold             0                   0
 port skew, SS                   29.5 ps             29.5 ps
 cells added, removed, moved,    --                  0, 0, 0, 0
 resized
-nets routed again               --                  29 (at most 35)
+nets routed again               --                  30 (at most 36)
 ports, pins, pin order,         --                  0 changes each
 outline, base layers, clock
 tree
 placed cells                    78,875              78,875
-signal wire                     476,415 um          476,921 um
-vias                            806,227             806,761
+signal wire                     476,415 um          476,956 um
+vias                            806,227             806,824
 static IR drop, VDD             0.99% (6.91 mV)     0.99% (6.91 mV)
 power, workload at TT           63.29 mW            63.29 mW
 masks                           --                  M1 to M6, V1 to V5
-spare cells in use              0 of 770            13 of 770, in 5 of 77 clusters
+spare cells in use              0 of 770            14 of 770, in 5 of 77 clusters
 ==============================  ==================  ==================
